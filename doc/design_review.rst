@@ -1,0 +1,147 @@
+..
+   ==========================================================================
+   design_review.rst
+   Findings of the plan review and their fixes
+   ==========================================================================
+
+=========================
+Geoduck-RES design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who were given only the requirements and the plan. Each finding was
+shown with a failing case, and the plan was fixed before the specification
+was written. Findings DR-11 to DR-13 were found later, while the interface
+specification was written, and were fixed in the specification and the plan.
+
+The findings are listed in the following table. Runs are the testbench runs
+of ``tb/README.rst``, named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Without a halo, core block rows 6 and 7 become codable only when
+       block row 7 arrives, so the first L-2 beat leaves 36 cycles after the
+       last source beat at 8 lanes (57 at 4 lanes), before any added
+       register.
+     - high
+     - Tiles carry a one-block halo on the right and at the bottom (9 by 9
+       blocks, 162 source beats), so the last core block waits only for
+       halo block (8,8). The pipeline is budgeted at 19 cycles in the front
+       end and 13 in the back end.
+     - ``FIGURE decision_latency_cycles`` in every run, checked against 34;
+       the latency table of the plan.
+   * - DR-2
+     - Extending tile edges like picture edges predicts column 32c + 31 from
+       a repeated column 16c + 15, a value the decoder never forms (100
+       instead of 219 at a step edge), and the temporal buffer keeps the
+       error.
+     - high
+     - The halo supplies the right and bottom context, the line buffer the
+       rows above and registers the left columns. Only picture edges are
+       extended.
+     - runs ``short`` and ``narrow`` (step edges at tile boundaries), model
+       against RTL on planes of several tiles.
+   * - DR-3
+     - Temporal tile n arrives 40 cycles late and block (0,0) is coded
+       against a stale word, with nothing to report it. Base has the same
+       fault at the L-1 stage.
+     - high
+     - A source beat is accepted only with its base block staged and with
+       the temporal beats of every core block that it completes staged.
+     - run ``throttle`` (base and temporal delayed and throttled at random).
+   * - DR-4
+     - Back-pressure on an output lets a later tile overwrite TOUT, CAND or
+       the L-1 buffer before the earlier tile has left, and the latency
+       bound fails under back-pressure.
+     - high
+     - Credits at the source gate for the L-1 buffer, the source ring, CAND
+       and TOUT. The bound is stated with ``l2_ready`` high, and a tile's
+       last source beat waits until earlier L-2 beats are accepted.
+     - runs ``l2_backpressure``, ``l1_backpressure``,
+       ``temporal_backpressure`` and ``throttle``.
+   * - DR-5
+     - 8K chroma is 67.5 tiles high. A plane size in tiles pads 16 lines,
+       moves the edge and emits their coefficients.
+     - medium
+     - Plane heights in blocks of 4 lines. The last tile row codes only its
+       real block rows, and the edge is repeated at the true picture edge.
+     - run ``short``.
+   * - DR-6
+     - One plane-size register serves luma and chroma, and a write either
+       wraps the last luma row or stretches the first chroma row.
+     - high
+     - Separate luma and chroma sizes. Each plane latches sizes and
+       quantizer settings at its first tile.
+     - run ``registers``.
+   * - DR-7
+     - On a plane one tile wide, tile (r,0) reads the rows above before
+       tile (r-1,0) has written them.
+     - medium
+     - Rows above are read at the start of a tile. The tile above writes
+       them within its block row 7, at least 18 source beats before the
+       next tile can start, and nothing after acceptance stalls.
+     - run ``narrow`` (planes 1, 2 and 3 tiles wide).
+   * - DR-8
+     - A one-cycle 15x16 multiply with dead zone needs about 0.9 ns in RVT
+       against about 690 ps of logic time, and 20 to 24 such multipliers
+       in SLVT break the 25% SLVT cap.
+     - medium
+     - Every multiply is two stages: partial products with carry-save
+       reduction, then the final add, dead zone and sign.
+     - placed timing at SS (``runs/``), the SLVT share script.
+   * - DR-9
+     - A buffered clock spine from the west puts 200 ps between port
+       registers at the two ends, against 44 ps allowed, and the ECO
+       freezes the tree.
+     - medium
+     - A wide M7 trunk to the middle of the block and a balanced tree from
+       there, with the port registers balanced as one group.
+     - sign-off clocks check and the port-register spread script, after
+       clock tree synthesis.
+   * - DR-10
+     - Two single-port 64-bit banks written at one 128-bit beat per cycle
+       have no read slot for the L-2 residual.
+     - high
+     - Source samples packed to 10 bits. Beats alternate between SRC0 and
+       SRC1, and 16 bits of each beat wait in a register ring.
+     - runs ``throttle`` and ``workload`` (reads and writes meet on one
+       bank), mutants on the ring pointers.
+   * - DR-11
+     - The temporal stream may run a tile ahead, and at a plane start its
+       tile boundaries depend on the plane's height, which is known only
+       from the first source tile of the plane. Per-tile TIN banks can then
+       not be assigned.
+     - high
+     - TIN0 and TIN1 form one circular buffer of 256 beats in coded order.
+       ``temporal_in_tlast`` is not read, and credits count beats.
+     - runs ``throttle``, ``short`` and ``registers`` (temporal beats ahead
+       of a plane change).
+   * - DR-12
+     - A register access in progress when ``rst_n`` falls can be
+       acknowledged from a handshake that started before the reset, after
+       which the reset undoes a write that the requester saw completed.
+     - medium
+     - The specification states the outcome by the time of the
+       acknowledge: after ``rst_n`` rises the access was carried out after
+       the reset, earlier it may have been undone. The read-data hold
+       register has no reset, so a read crossing during the reset is
+       stable.
+     - runs ``core_reset`` and ``reset_sweep``.
+   * - DR-13
+     - The plan's line buffer ring of three rows serves a read of the rows
+       above one tile ahead. Read at the start of the tile instead, two
+       rows written in place are enough, and the third row would only add
+       a slot to track.
+     - low
+     - Two rows of 480 words each, written in place by each tile's core
+       columns after its own read. The left context of the rows above is
+       kept in registers.
+     - runs ``narrow`` and ``workload``.
