@@ -1,0 +1,269 @@
+..
+   ==========================================================================
+   plan.rst
+   Architecture, floorplan and clocking of the engine
+   ==========================================================================
+
+===========================
+Geoduck-RES design plan
+===========================
+
+.. sectnum::
+
+Design
+======
+
+Geoduck-RES is the LCEVC enhancement residual engine of one 8K channel, one
+flat ASAP7 block (top level ``geoduck_res``) of about 50,000 standard cells
+and 20 SRAM macros at 1.125 GHz. The chip carries two engines, one for each
+channel. The ports, tile format, arithmetic and registers are specified in
+``doc/interface.rst``. This document gives the architecture that implements
+them and derives its sizes and margins.
+
+The sizing parameter ``LANES`` is 8. A tile with its halo takes 162 source
+beats, so one engine accepts 8 x 1.125 = 9 Gsample/s and codes
+1,024 / 1,296 of that, 7.1 Gsample/s, of picture. The throughput needed by
+8Kp120 4:2:0 follows from the tile counts in the following table.
+
+===================== =============== ============ ===============
+Plane                 Size            Tiles        Cycles a frame
+===================== =============== ============ ===============
+Y                     7,680 x 4,320   240 x 135    5,248,800
+Cb                    3,840 x 2,160   120 x 68     1,321,920
+Cr                    3,840 x 2,160   120 x 68     1,321,920
+Total                                 48,720       7,892,640
+===================== =============== ============ ===============
+
+At 1.125 GHz that is 142 frames a second, against the 120 required. With
+``LANES`` = 4 a beat takes two cycles and the same picture runs at 71 frames
+a second, which still serves 8Kp60.
+
+Units and data flow
+===================
+
+The data flows west to east through the units in the following table. The
+front end (``residual_front``) takes the source and base streams and ends
+with one L-2 input beat a cycle, which pairs eight source samples with their
+eight predicted samples. The back end (``residual_back``) codes those beats
+against the temporal stream and sends the L-2 and temporal outputs.
+
+===================== ================= ============================================================
+Unit                  Module            Function
+===================== ================= ============================================================
+stream ports          ``stream_skid``   two-entry skid buffers on all six streams
+plane sequencer       ``plane_sequencer`` tile and block counters, plane latch, source gate
+base FIFO             ``base_fifo``     256 base beats in BASE0 and BASE1, read prefetch
+source delay          ``source_delay``  core beats until the L-2 stage needs them (SRC0, SRC1)
+L-1 stage             ``l1_stage``      downsample, residual, transform, quantize, reconstruct
+L-1 output            ``l1_output``     L-1 coefficient buffer and link
+line buffer           ``line_buffer``   two half-resolution rows across the plane (LB0 to LB7)
+upsampler             ``upsampler``     window of the reconstruction, 4-tap filter, predicted average
+temporal staging      ``temporal_staging`` 256 temporal beats in TIN0 and TIN1
+L-2 stage             ``l2_stage``      residual, transform, temporal subtraction, costs
+candidate buffer      ``candidate_buffer`` both candidates of two tiles in CAND0 to CAND3
+decision and output   ``l2_output``     refresh flag, quantize of the chosen candidate, L-2 link
+temporal update       ``temporal_update`` dequantize, add, TOUT0 and TOUT1, temporal out link
+registers             ``register_block`` register port, crossing, control and status
+test and clocking     ``reset_sync``, ``clock_gate``, ``sync_cell`` resets, clock gates, synchronizers
+===================== ================= ============================================================
+
+Pacing
+------
+
+Nothing stalls once a source beat has been accepted. Every later step runs a
+fixed number of cycles behind the beat, so the engine is paced at one place,
+the source gate in the plane sequencer, which holds a beat until every
+resource that it will use is free:
+
+* the base block under the beat is waiting in the base prefetch,
+* the source delay ring has room for a core beat,
+* the L-1 output buffer has room for every L-1 beat in flight,
+* for the first beat of a tile, one of the two tile slots (a CAND pair and a
+  TOUT bank) has been released by the tile before last,
+* for a beat that completes source block (I, J) with I and J at least 1,
+  two temporal beats for core block (I-1, J-1) are staged in TIN, and
+* for the last beat of a tile, every L-2 beat of the earlier tiles has been
+  accepted.
+
+Temporal beats are counted as credits across tiles, because the temporal
+stream may run ahead of a plane start and its tile lengths are known only
+from the plane's height (design review DR-11). The output links are the
+only places where back-pressure acts after the gate: the L-1 buffer and the
+L-2 output buffer are sized for everything in flight, and TOUT holds a whole
+tile.
+
+Schedule within a tile
+----------------------
+
+Core block (i, j) is predicted from the half-resolution reconstruction of
+blocks (i-1 .. i+1, j-1 .. j+1), so it can be coded once block (i+1, j+1)
+has been reconstructed. Each source block triggers at most one core block,
+so the back end receives at most one block every two cycles, and since the
+trigger runs 10 blocks behind the input in raster order, the L-2 stage ends
+a tile only one block after the input does (design review DR-1).
+
+Memories
+========
+
+All macros are the platform's single-port fakerams on ``clk``, each behind a
+wrapper. Their use is given in the following table, with the accesses of
+one full tile (162 cycles at 8 lanes).
+
+========== ================= ===== ================================================ ====================
+Name       Macro             Count Contents                                         Accesses a tile
+========== ================= ===== ================================================ ====================
+LB0..LB7   fakeram_256x128   8     two half-resolution rows of up to 3,840 samples, 6 reads, 4 writes
+                                   8 samples a word, 960 of 2,048 words
+CAND0..3   fakeram7_64x256   4     both candidates of two tiles, one word a beat     128 writes, 128 reads
+TIN0, TIN1 fakeram7_64x256   2     256 temporal beats in coded order, two a word     64 writes, 64 reads
+TOUT0, 1   fakeram7_64x256   2     two updated temporal tiles, two beats a word      64 writes, 64 reads
+SRC0, SRC1 fakeram_256x64    2     source delay ring, 64 bits of each core beat      128 writes, 128 reads
+BASE0, 1   fakeram7_128x64   2     256 base beats, beat k in bank k mod 2            81 writes, 81 reads
+========== ================= ===== ================================================ ====================
+
+A single-port bank that is written and read at one word a cycle needs twice
+the width. SRC0 and SRC1 alternate by beat parity, so each takes 0.79
+accesses a cycle. The 16 remaining bits of each 80-bit packed beat wait in a
+48-entry register ring. CAND writes and reads always fall on different tiles
+and so on different macros. TIN and TOUT pair two beats in a word and take
+half an access a cycle. Where a read and a write of one bank meet, the
+write waits in a register and the read side prefetches ahead of its need.
+
+The line buffer holds the last two half-resolution rows of the tile row
+above. A tile reads the words of its columns and two columns to the right at
+its start, and writes its own rows 14 and 15 in place late in the tile. The
+left context of the rows above comes from registers (design review DR-13).
+
+Latency
+=======
+
+The decision latency bound is 34 cycles from the acceptance of a tile's last
+source beat to its first L-2 beat, with ``l2_ready`` high. The budget is
+given in the following table.
+
+======================================================= ============= =============
+Step                                                    Cycles, 8     Cycles, 4
+======================================================= ============= =============
+input skid buffer and gate                              1             1
+second source beat of block (8,8)                       0             2
+2x2 mean and L-1 residual                               1             1
+L-1 transform                                           1             1
+L-1 quantize (two stages)                               2             2
+dequantize (two stages)                                 2             2
+inverse transform, add base, clamp                      1             1
+upsampler: horizontal, vertical, predicted average      3             3
+second beat of block (7,7)                              1             2
+front end budget including registers toward the back   19            21
+L-2 residual and transform                              2             2
+temporal subtraction and absolute value                 1             1
+cost sum and accumulate                                 2             2
+compare, refresh flag                                   1             1
+candidate word (prefetched) and select                  1             1
+L-2 quantize (two stages)                               2             2
+output register                                         1             1
+back end budget                                         13            13
+total budget                                            32            34
+======================================================= ============= =============
+
+The measured figure is the testbench's ``decision_latency_cycles``, given
+with its run in ``README.rst``.
+
+Clocks, resets and modes
+========================
+
+The block has two clocks and two modes, as given in the following tables.
+
+=========== ============ =============================================
+Clock       Period       Domain
+=========== ============ =============================================
+``clk``     0.8888 ns    everything but the register port
+``reg_clk`` 5.0 ns       register port capture and handshake
+=========== ============ =============================================
+
+======= =========================== ====================================
+Mode    SDC                         Settings
+======= =========================== ====================================
+func    ``constraints/func.sdc``    ``test_mode`` and ``scan_en`` at 0
+shift   ``constraints/shift.sdc``   both clocks at 10 ns, both pins at 1
+======= =========================== ====================================
+
+The control and status registers live in the clk domain. A register access
+crosses by a four-phase handshake: the request level is synchronized into
+clk, the address and data are held stable while it is high, and the
+acknowledge level is synchronized back. The read data is held in a clk
+register without reset and sampled in the reg_clk domain while the
+synchronized acknowledge is high. Nothing else crosses.
+
+Each domain has a reset synchronizer. Since the ASAP7 scan flops have no
+asynchronous reset, every flop is reset synchronously, and each unit
+registers its reset once more to start a local reset tree. In test mode the
+synchronizers are bypassed.
+
+Test
+====
+
+Every flop except the synchronizer first stages is a scan flop. About 7,000
+flops are expected, so at most 1,000 a chain needs 8 chains in the clk
+domain. Twelve are provided: eleven for clk and one for reg_clk, which leaves
+room for growth. Clock gates are ICG cells behind ``clock_gate``, one for
+each register group, with the test enable on ``scan_en``.
+
+Floorplan
+=========
+
+The outline is a 4:1 rectangle at 52% utilization. With the plan's estimate
+of 10,000 um\ :sup:`2` of cells and 25,811 um\ :sup:`2` of macros, the core
+is 35,811 / 0.52 = 68,867 um\ :sup:`2`, about 525 by 131 um. The floorplan
+script computes the same figure from the synthesized cell area. The zones
+run west to east in data-flow order, as given in the following table, with
+x as a fraction of the core width.
+
+=============== ================================================ =================================================
+Zone            Contents                                         Macros
+=============== ================================================ =================================================
+0 to 0.08       register port, control registers, clock and reset none
+                entry
+0.08 to 0.29    stream inputs, base FIFO, source delay,            SRC0, SRC1, BASE0, BASE1 on the north edge
+                downsampler, L-1, L-1 output
+0.29 to 0.63    line buffer and upsampler                          LB0 to LB7 on the south edge in mirrored pairs
+0.63 to 1.0     L-2 stage, decision, quantizers, temporal update   TIN0, TIN1, TOUT0, TOUT1 on the north edge,
+                and outputs                                        CAND0 to CAND3 on the south edge
+=============== ================================================ =================================================
+
+Macros are placed in R0 or MY, so that their M4 pins face the logic. The
+pins follow the slot: source, base and temporal in on the north edge over
+the input zone, temporal out on the north edge at the east end beside TOUT,
+L-1 coefficients on the south edge under the L-1 zone and L-2 coefficients
+at the east end of the south edge, and the register port, clocks, resets and
+test pins on the west edge. The east edge is kept free of pins for the ECO.
+Signal routing uses M1 to M7, and M8 and M9 carry power only.
+
+Power
+=====
+
+The macros are taken to draw 3 mW per 256x128, 2 mW per 64x256 and 1.5 mW
+per other macro, 46 mW in all, and the logic about 50 mW at the workload.
+The static drop is held to 2% of the supply on each rail, which at 0.7 V is
+14 mV. The grid has followpins on M1 and M2, straps up to M7 and a mesh of
+M8 and M9 over the whole block, through which the supply enters.
+
+Timing budgets
+==============
+
+The port budgets are the specification's: 355 ps in and out on the source,
+base and coefficient interfaces, 400 ps on both temporal streams and 2.0 ns
+on the register port against ``reg_clk``. Every port is registered next to
+its pin, and the coefficient outputs are built to meet 470 ps, which the ECO
+requires. The paths expected to bind are the quantizer multiplies, the
+upsampler taps, the 16-input cost sum, SRAM reads (218 ps typical access,
+derated by 10%) and the east-west transfers of about 250 um, which get
+pipeline registers.
+
+ECO provisions
+==============
+
+The ECO raises the coefficient output delay to 470 ps and moves the
+temporal out pins to the east end. It may add or move at most 3% of the
+instances, keeps the clock tree and keeps the macros fixed. The base design
+therefore keeps the temporal out registers in the north-east corner, leaves
+the east edge free of pins and meets 470 ps on the coefficient outputs.
