@@ -12,7 +12,7 @@ module dequantizer (
 );
 
     localparam int WIDTH = 32;
-    localparam int ROWS  = 16;
+    localparam int ROWS  = 17;
 
     // --------------------------------------------------------------------
     // Stage 1: partial products and carry-save reduction
@@ -34,6 +34,10 @@ module dequantizer (
     end
 
     assign rows[15] = WIDTH'({16{sign}} & step);
+
+    // A negative level subtracts one here, so that stage 2 negates with an
+    // inversion alone: -min(p, 32767) = ~min(p - 1, 32766) for p >= 1.
+    assign rows[16] = {WIDTH{sign}};
 
     // Reduction to two rows
     logic [WIDTH-1:0] sum_row;
@@ -66,16 +70,23 @@ module dequantizer (
     // --------------------------------------------------------------------
 
     logic [WIDTH-1:0] product;
+    logic             below_zero;
+    logic             over;
     logic             saturate;
+    logic [15:0]      limit;
     logic [15:0]      magnitude;
 
-    assign product   = sum_q + carry_q;
-    assign saturate  = |product[30:15];
-    assign magnitude = saturate ? 16'h7FFF : {1'b0, product[14:0]};
+    // A zero product less one shows as -1, which inverts to 0
+    assign product    = sum_q + carry_q;
+    assign below_zero = product[31];
+    assign over       = (|product[30:15]) | (sign_q & (&product[14:0]));
+    assign saturate   = over & ~below_zero;
+    assign limit      = {15'h3FFF, ~sign_q};
+    assign magnitude  = saturate ? limit : product[15:0];
 
     always_ff @(posedge clk) begin
         if (enable) begin
-            value <= (magnitude ^ {16{sign_q}}) + {15'd0, sign_q};
+            value <= magnitude ^ {16{sign_q}};
         end
     end
 
