@@ -50,18 +50,229 @@ module residual_back #(
     output logic          tile_done_refresh
 );
 
-    assign temporal_in_tready  = 1'b0;
-    assign temporal_out_tdata  = '0;
-    assign temporal_out_tvalid = 1'b0;
-    assign temporal_out_tlast  = 1'b0;
-    assign l2_data             = '0;
-    assign l2_valid            = 1'b0;
-    assign l2_last             = 1'b0;
-    assign l2_refresh          = 1'b0;
-    assign tin_beats_written   = 2'd0;
-    assign tile_slot_release   = 1'b0;
-    assign l2_tile_sent        = 1'b0;
-    assign tile_done           = 1'b0;
-    assign tile_done_refresh   = 1'b0;
+    // Local reset root
+    logic reset_q;
+
+    always_ff @(posedge clk) begin
+        reset_q <= reset;
+    end
+
+    // --------------------------------------------------------------------
+    // Temporal staging
+    // --------------------------------------------------------------------
+
+    logic [127:0] temporal_beat;
+    logic         temporal_take;
+
+    temporal_staging u_staging (
+        .clk                (clk),
+        .reset              (reset_q),
+        .temporal_in_tdata  (temporal_in_tdata),
+        .temporal_in_tvalid (temporal_in_tvalid),
+        .temporal_in_tready (temporal_in_tready),
+        .tin_beats_written  (tin_beats_written),
+        .head_beat          (temporal_beat),
+        .head_take          (temporal_take)
+    );
+
+    // --------------------------------------------------------------------
+    // L-2 stage and costs
+    // --------------------------------------------------------------------
+
+    logic         tile_start;
+    logic         tile_start_parity;
+    logic         tile_force;
+    logic [15:0]  tile_recip;
+    logic [15:0]  tile_round;
+    logic [15:0]  tile_step;
+    logic         candidate_valid;
+    logic         candidate_first;
+    logic         candidate_last;
+    logic         candidate_parity;
+    logic [6:0]   candidate_index;
+    logic [255:0] candidate_word;
+    logic [95:0]  intra_magnitude;
+    logic [119:0] temporal_magnitude;
+
+    l2_stage u_l2_stage (
+        .clk                (clk),
+        .reset              (reset_q),
+        .scan_en            (scan_en),
+        .l2in_valid         (l2in_valid),
+        .l2in_source        (l2in_source),
+        .l2in_pred          (l2in_pred),
+        .l2in_first         (l2in_first),
+        .l2in_last          (l2in_last),
+        .l2in_force         (l2in_force),
+        .l2in_recip         (l2in_recip),
+        .l2in_round         (l2in_round),
+        .l2in_step          (l2in_step),
+        .temporal_beat      (temporal_beat),
+        .temporal_take      (temporal_take),
+        .tile_start         (tile_start),
+        .tile_start_parity  (tile_start_parity),
+        .tile_force         (tile_force),
+        .tile_recip         (tile_recip),
+        .tile_round         (tile_round),
+        .tile_step          (tile_step),
+        .candidate_valid    (candidate_valid),
+        .candidate_first    (candidate_first),
+        .candidate_last     (candidate_last),
+        .candidate_parity   (candidate_parity),
+        .candidate_index    (candidate_index),
+        .candidate_word     (candidate_word),
+        .intra_magnitude    (intra_magnitude),
+        .temporal_magnitude (temporal_magnitude)
+    );
+
+    logic         costs_valid;
+    logic         costs_parity;
+    logic [24:0]  intra_cost;
+    logic [24:0]  temporal_cost;
+
+    cost_accumulator u_costs (
+        .clk                (clk),
+        .reset              (reset_q),
+        .scan_en            (scan_en),
+        .beat_valid         (candidate_valid),
+        .beat_first         (candidate_first),
+        .beat_last          (candidate_last),
+        .beat_parity        (candidate_parity),
+        .intra_magnitude    (intra_magnitude),
+        .temporal_magnitude (temporal_magnitude),
+        .costs_valid        (costs_valid),
+        .costs_parity       (costs_parity),
+        .intra_cost         (intra_cost),
+        .temporal_cost      (temporal_cost)
+    );
+
+    // --------------------------------------------------------------------
+    // Candidate buffer
+    // --------------------------------------------------------------------
+
+    logic         written;
+    logic         written_last;
+    logic         written_parity;
+    logic         read_valid;
+    logic         read_parity;
+    logic [6:0]   read_index;
+    logic         read_blocked;
+    logic [255:0] read_word;
+
+    candidate_buffer u_candidates (
+        .clk            (clk),
+        .reset          (reset_q),
+        .write_valid    (candidate_valid),
+        .write_last     (candidate_last),
+        .write_parity   (candidate_parity),
+        .write_index    (candidate_index),
+        .write_word     (candidate_word),
+        .written        (written),
+        .written_last   (written_last),
+        .written_parity (written_parity),
+        .read_valid     (read_valid),
+        .read_parity    (read_parity),
+        .read_index     (read_index),
+        .read_blocked   (read_blocked),
+        .read_word      (read_word)
+    );
+
+    // --------------------------------------------------------------------
+    // Decision and L-2 output
+    // --------------------------------------------------------------------
+
+    logic         level_valid;
+    logic         level_parity;
+    logic [6:0]   level_index;
+    logic         level_last;
+    logic         level_refresh;
+    logic [15:0]  level_step;
+    logic [127:0] level_data;
+    logic [127:0] level_previous;
+
+    l2_output u_l2_output (
+        .clk               (clk),
+        .reset             (reset_q),
+        .scan_en           (scan_en),
+        .tile_start        (tile_start),
+        .tile_start_parity (tile_start_parity),
+        .tile_force        (tile_force),
+        .tile_recip        (tile_recip),
+        .tile_round        (tile_round),
+        .tile_step         (tile_step),
+        .costs_valid       (costs_valid),
+        .costs_parity      (costs_parity),
+        .intra_cost        (intra_cost),
+        .temporal_cost     (temporal_cost),
+        .written           (written),
+        .written_last      (written_last),
+        .written_parity    (written_parity),
+        .read_valid        (read_valid),
+        .read_parity       (read_parity),
+        .read_index        (read_index),
+        .read_blocked      (read_blocked),
+        .read_word         (read_word),
+        .level_valid       (level_valid),
+        .level_parity      (level_parity),
+        .level_index       (level_index),
+        .level_last        (level_last),
+        .level_refresh     (level_refresh),
+        .level_step        (level_step),
+        .level_data        (level_data),
+        .level_previous    (level_previous),
+        .l2_data           (l2_data),
+        .l2_valid          (l2_valid),
+        .l2_ready          (l2_ready),
+        .l2_last           (l2_last),
+        .l2_refresh        (l2_refresh),
+        .l2_tile_sent      (l2_tile_sent),
+        .tile_done_refresh (tile_done_refresh)
+    );
+
+    assign tile_done = l2_tile_sent;
+
+    // --------------------------------------------------------------------
+    // Temporal update and output
+    // --------------------------------------------------------------------
+
+    logic         tout_write_valid;
+    logic         tout_write_parity;
+    logic [5:0]   tout_write_address;
+    logic         tout_write_last;
+    logic [255:0] tout_write_word;
+
+    temporal_update u_update (
+        .clk            (clk),
+        .reset          (reset_q),
+        .scan_en        (scan_en),
+        .level_valid    (level_valid),
+        .level_parity   (level_parity),
+        .level_index    (level_index),
+        .level_last     (level_last),
+        .level_refresh  (level_refresh),
+        .level_step     (level_step),
+        .level_data     (level_data),
+        .level_previous (level_previous),
+        .write_valid    (tout_write_valid),
+        .write_parity   (tout_write_parity),
+        .write_address  (tout_write_address),
+        .write_last     (tout_write_last),
+        .write_word     (tout_write_word)
+    );
+
+    temporal_out_port u_temporal_out (
+        .clk                 (clk),
+        .reset               (reset_q),
+        .write_valid         (tout_write_valid),
+        .write_parity        (tout_write_parity),
+        .write_address       (tout_write_address),
+        .write_last          (tout_write_last),
+        .write_word          (tout_write_word),
+        .temporal_out_tdata  (temporal_out_tdata),
+        .temporal_out_tvalid (temporal_out_tvalid),
+        .temporal_out_tready (temporal_out_tready),
+        .temporal_out_tlast  (temporal_out_tlast),
+        .tile_slot_release   (tile_slot_release)
+    );
 
 endmodule

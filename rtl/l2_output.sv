@@ -1,0 +1,418 @@
+// ==========================================================================
+// l2_output.sv
+// Tile decision, L-2 quantizer and coefficient link
+// ==========================================================================
+
+module l2_output (
+    input  logic          clk,
+    input  logic          reset,
+    input  logic          scan_en,
+
+    // Tile start and settings
+    input  logic          tile_start,
+    input  logic          tile_start_parity,
+    input  logic          tile_force,
+    input  logic [15:0]   tile_recip,
+    input  logic [15:0]   tile_round,
+    input  logic [15:0]   tile_step,
+
+    // Tile costs
+    input  logic          costs_valid,
+    input  logic          costs_parity,
+    input  logic [24:0]   intra_cost,
+    input  logic [24:0]   temporal_cost,
+
+    // Candidate words in the macros
+    input  logic          written,
+    input  logic          written_last,
+    input  logic          written_parity,
+
+    // Candidate reads
+    output logic          read_valid,
+    output logic          read_parity,
+    output logic [6:0]    read_index,
+    input  logic          read_blocked,
+    input  logic [255:0]  read_word,
+
+    // Levels and previous temporal values for the update
+    output logic          level_valid,
+    output logic          level_parity,
+    output logic [6:0]    level_index,
+    output logic          level_last,
+    output logic          level_refresh,
+    output logic [15:0]   level_step,
+    output logic [127:0]  level_data,
+    output logic [127:0]  level_previous,
+
+    // L-2 coefficient link
+    output logic [127:0]  l2_data,
+    output logic          l2_valid,
+    input  logic          l2_ready,
+    output logic          l2_last,
+    output logic          l2_refresh,
+
+    // Tile events
+    output logic          l2_tile_sent,
+    output logic          tile_done_refresh
+);
+
+    localparam int DEPTH = 8;
+
+    // --------------------------------------------------------------------
+    // Tile slots
+    // --------------------------------------------------------------------
+
+    logic [15:0] slot_recip_q [2];
+    logic [15:0] slot_round_q [2];
+    logic [15:0] slot_step_q [2];
+    logic [1:0]  slot_force_q;
+    logic [1:0]  slot_refresh_q;
+    logic [1:0]  slot_decided_q;
+    logic [1:0]  slot_complete_q;
+    logic [7:0]  slot_words_q [2];
+    logic        tile_finished;
+    logic        engine_parity_q;
+
+    always_ff @(posedge clk) begin
+        if (tile_start) begin
+            slot_recip_q[tile_start_parity] <= tile_recip;
+            slot_round_q[tile_start_parity] <= tile_round;
+            slot_step_q[tile_start_parity]  <= tile_step;
+        end
+    end
+
+    // Decision, a tie keeps the temporal candidate
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot_force_q    <= '0;
+            slot_refresh_q  <= '0;
+            slot_decided_q  <= '0;
+            slot_complete_q <= '0;
+            slot_words_q[0] <= '0;
+            slot_words_q[1] <= '0;
+        end else begin
+            if (tile_start) begin
+                slot_force_q[tile_start_parity] <= tile_force;
+            end
+
+            if (costs_valid) begin
+                slot_refresh_q[costs_parity] <= slot_force_q[costs_parity] | (intra_cost < temporal_cost);
+                slot_decided_q[costs_parity] <= 1'b1;
+            end
+
+            if (written) begin
+                slot_words_q[written_parity] <= slot_words_q[written_parity] + 8'd1;
+                if (written_last) begin
+                    slot_complete_q[written_parity] <= 1'b1;
+                end
+            end
+
+            if (tile_finished) begin
+                slot_decided_q[engine_parity_q]  <= 1'b0;
+                slot_complete_q[engine_parity_q] <= 1'b0;
+                slot_words_q[engine_parity_q]    <= '0;
+            end
+        end
+    end
+
+    // --------------------------------------------------------------------
+    // Read engine
+    // --------------------------------------------------------------------
+
+    // The first word of a tile is read ahead of the decision and waits in
+    // the read register, so that the first level leaves soon after it.
+    typedef enum logic [1:0] {
+        IDLE,
+        PREFETCH,
+        RUN
+    } engine_state_t;
+
+    engine_state_t state_q;
+    logic [6:0]    read_index_q;
+    logic [3:0]    outstanding_q;
+    logic          credit;
+    logic          start;
+    logic          read_last;
+    logic          skid_accept;
+    logic          read_register_valid_q;
+    logic          read_register_go_q;
+
+    assign credit    = outstanding_q < 4'(DEPTH);
+    assign read_last = 8'(read_index_q) == slot_words_q[engine_parity_q] - 8'd1;
+    assign start     = (state_q == PREFETCH) & slot_decided_q[engine_parity_q] & slot_complete_q[engine_parity_q]
+                       & read_register_valid_q & ~read_register_go_q;
+
+    always_comb begin
+        read_valid    = 1'b0;
+        tile_finished = 1'b0;
+        case (state_q)
+            IDLE: begin
+                read_valid = credit & (slot_words_q[engine_parity_q] != 8'd0) & ~read_blocked;
+            end
+            RUN: begin
+                read_valid    = credit;
+                tile_finished = credit & read_last;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    assign read_parity = engine_parity_q;
+    assign read_index  = read_index_q;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            state_q         <= IDLE;
+            read_index_q    <= '0;
+            engine_parity_q <= 1'b0;
+            outstanding_q   <= '0;
+        end else begin
+            outstanding_q <= outstanding_q + 4'(read_valid) - 4'(skid_accept);
+            if (read_valid) begin
+                read_index_q <= read_index_q + 7'd1;
+            end
+
+            case (state_q)
+                IDLE: begin
+                    if (read_valid) begin
+                        state_q <= PREFETCH;
+                    end
+                end
+                PREFETCH: begin
+                    if (start) begin
+                        state_q <= RUN;
+                    end
+                end
+                default: begin
+                    if (tile_finished) begin
+                        state_q         <= IDLE;
+                        read_index_q    <= '0;
+                        engine_parity_q <= ~engine_parity_q;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // --------------------------------------------------------------------
+    // Read data and select
+    // --------------------------------------------------------------------
+
+    logic         fetch_valid_q;
+    logic         fetch_go_q;
+    logic         fetch_parity_q;
+    logic [6:0]   fetch_index_q;
+    logic         fetch_last_q;
+    logic         read_register_parity_q;
+    logic [6:0]   read_register_index_q;
+    logic         read_register_last_q;
+    logic [255:0] read_register_q;
+    logic         select;
+    logic         select_valid_q;
+    logic         quantize_valid_q;
+    logic         engine_clk;
+
+    assign select = read_register_valid_q & (read_register_go_q | start);
+
+    clock_gate u_engine_gate (
+        .clk         (clk),
+        .enable      (fetch_valid_q | select | select_valid_q | quantize_valid_q | level_valid),
+        .test_enable (scan_en),
+        .gated_clk   (engine_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fetch_valid_q         <= 1'b0;
+            read_register_valid_q <= 1'b0;
+        end else begin
+            fetch_valid_q <= read_valid;
+            if (fetch_valid_q) begin
+                read_register_valid_q <= 1'b1;
+            end else if (select) begin
+                read_register_valid_q <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_valid) begin
+            fetch_go_q     <= state_q == RUN;
+            fetch_parity_q <= engine_parity_q;
+            fetch_index_q  <= read_index_q;
+            fetch_last_q   <= read_last & (state_q == RUN);
+        end
+    end
+
+    always_ff @(posedge engine_clk) begin
+        if (fetch_valid_q) begin
+            read_register_go_q     <= fetch_go_q;
+            read_register_parity_q <= fetch_parity_q;
+            read_register_index_q  <= fetch_index_q;
+            read_register_last_q   <= fetch_last_q;
+            read_register_q        <= read_word;
+        end
+    end
+
+    // Chosen candidate and previous temporal value T = C - K
+    logic         select_parity_q;
+    logic [6:0]   select_index_q;
+    logic         select_last_q;
+    logic         select_refresh_q;
+    logic [127:0] chosen_q;
+    logic [127:0] previous_select_q;
+    logic         refresh;
+
+    assign refresh = slot_refresh_q[read_register_parity_q];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            select_valid_q <= 1'b0;
+        end else begin
+            select_valid_q <= select;
+        end
+    end
+
+    always_ff @(posedge engine_clk) begin
+        select_parity_q  <= read_register_parity_q;
+        select_index_q   <= read_register_index_q;
+        select_last_q    <= read_register_last_q;
+        select_refresh_q <= refresh;
+        chosen_q         <= refresh ? read_register_q[127:0] : read_register_q[255:128];
+        for (int n = 0; n < 8; n++) begin
+            previous_select_q[16*n +: 16] <= read_register_q[16*n +: 16] - read_register_q[128 + 16*n +: 16];
+        end
+    end
+
+    // --------------------------------------------------------------------
+    // Quantizers
+    // --------------------------------------------------------------------
+
+    logic         quantize_parity_q;
+    logic [6:0]   quantize_index_q;
+    logic         quantize_last_q;
+    logic         quantize_refresh_q;
+    logic [127:0] previous_quantize_q;
+    logic [127:0] level;
+    logic [15:0]  recip;
+    logic [15:0]  round;
+
+    assign recip = slot_recip_q[select_parity_q];
+    assign round = slot_round_q[select_parity_q];
+
+    for (genvar n = 0; n < 8; n++) begin : g_quantizer
+        dz_quantizer u_quantizer (
+            .clk    (engine_clk),
+            .enable (1'b1),
+            .value  (chosen_q[16*n +: 16]),
+            .recip  (recip),
+            .round  (round),
+            .level  (level[16*n +: 16])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            quantize_valid_q <= 1'b0;
+            level_valid      <= 1'b0;
+        end else begin
+            quantize_valid_q <= select_valid_q;
+            level_valid      <= quantize_valid_q;
+        end
+    end
+
+    always_ff @(posedge engine_clk) begin
+        quantize_parity_q   <= select_parity_q;
+        quantize_index_q    <= select_index_q;
+        quantize_last_q     <= select_last_q;
+        quantize_refresh_q  <= select_refresh_q;
+        previous_quantize_q <= previous_select_q;
+        level_parity        <= quantize_parity_q;
+        level_index         <= quantize_index_q;
+        level_last          <= quantize_last_q;
+        level_refresh       <= quantize_refresh_q;
+        level_previous      <= previous_quantize_q;
+    end
+
+    assign level_data = level;
+    assign level_step = slot_step_q[level_parity];
+
+    // --------------------------------------------------------------------
+    // Output buffer and link
+    // --------------------------------------------------------------------
+
+    // Reads are issued only while the buffer has room for every level in
+    // flight, so a level always finds a place here.
+    logic [129:0] buffer_q [DEPTH];
+    logic [2:0]   buffer_write_q;
+    logic [2:0]   buffer_read_q;
+    logic [3:0]   buffer_count_q;
+    logic         buffer_empty;
+    logic         buffer_push;
+    logic         buffer_pop;
+    logic [129:0] level_entry;
+    logic [129:0] skid_in_data;
+    logic         skid_in_valid;
+    logic         skid_in_ready;
+    logic [129:0] skid_out_data;
+
+    assign buffer_empty  = buffer_count_q == 4'd0;
+    assign level_entry   = {level_refresh, level_last, level};
+    assign skid_in_valid = ~buffer_empty | level_valid;
+    assign skid_in_data  = buffer_empty ? level_entry : buffer_q[buffer_read_q];
+    assign skid_accept   = skid_in_valid & skid_in_ready;
+    assign buffer_pop    = ~buffer_empty & skid_in_ready;
+    assign buffer_push   = level_valid & ~(buffer_empty & skid_in_ready);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            buffer_write_q <= '0;
+            buffer_read_q  <= '0;
+            buffer_count_q <= '0;
+        end else begin
+            if (buffer_push) begin
+                buffer_write_q <= buffer_write_q + 3'd1;
+            end
+            if (buffer_pop) begin
+                buffer_read_q <= buffer_read_q + 3'd1;
+            end
+            buffer_count_q <= buffer_count_q + 4'(buffer_push) - 4'(buffer_pop);
+        end
+    end
+
+    always_ff @(posedge engine_clk) begin
+        if (buffer_push) begin
+            buffer_q[buffer_write_q] <= level_entry;
+        end
+    end
+
+    stream_skid #(
+        .WIDTH (130)
+    ) u_link (
+        .clk       (clk),
+        .reset     (reset),
+        .in_data   (skid_in_data),
+        .in_valid  (skid_in_valid),
+        .in_ready  (skid_in_ready),
+        .out_data  (skid_out_data),
+        .out_valid (l2_valid),
+        .out_ready (l2_ready)
+    );
+
+    // Flags are gated with valid, because the skid data has no reset
+    assign l2_data    = skid_out_data[127:0];
+    assign l2_last    = l2_valid & skid_out_data[128];
+    assign l2_refresh = l2_valid & skid_out_data[129];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            l2_tile_sent      <= 1'b0;
+            tile_done_refresh <= 1'b0;
+        end else begin
+            l2_tile_sent      <= l2_valid & l2_ready & skid_out_data[128];
+            tile_done_refresh <= l2_valid & l2_ready & skid_out_data[128] & skid_out_data[129];
+        end
+    end
+
+endmodule

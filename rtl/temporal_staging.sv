@@ -1,0 +1,211 @@
+// ==========================================================================
+// temporal_staging.sv
+// Temporal input port, TIN buffer and word prefetch
+// ==========================================================================
+
+module temporal_staging (
+    input  logic          clk,
+    input  logic          reset,
+
+    // Temporal in stream
+    input  logic [127:0]  temporal_in_tdata,
+    input  logic          temporal_in_tvalid,
+    output logic          temporal_in_tready,
+
+    // Credits to the front end
+    output logic [1:0]    tin_beats_written,
+
+    // Head beat for the L-2 stage
+    output logic [127:0]  head_beat,
+    input  logic          head_take
+);
+
+    // --------------------------------------------------------------------
+    // Port and occupancy
+    // --------------------------------------------------------------------
+
+    // Beats accepted at the port and not yet taken by the L-2 stage. The
+    // count includes the skid buffer and the pair register.
+    logic [8:0]   occupancy_q;
+    logic [8:0]   occupancy_next;
+    logic         room_q;
+    logic         skid_in_ready;
+    logic         port_accept;
+    logic [127:0] beat_data;
+    logic         beat_valid;
+
+    assign temporal_in_tready = skid_in_ready & room_q;
+    assign port_accept        = temporal_in_tvalid & temporal_in_tready;
+    assign occupancy_next     = occupancy_q + 9'(port_accept) - 9'(head_take);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            occupancy_q <= '0;
+            room_q      <= 1'b1;
+        end else begin
+            occupancy_q <= occupancy_next;
+            room_q      <= occupancy_next < 9'd256;
+        end
+    end
+
+    stream_skid #(
+        .WIDTH (128)
+    ) u_port (
+        .clk       (clk),
+        .reset     (reset),
+        .in_data   (temporal_in_tdata),
+        .in_valid  (temporal_in_tvalid & room_q),
+        .in_ready  (skid_in_ready),
+        .out_data  (beat_data),
+        .out_valid (beat_valid),
+        .out_ready (1'b1)
+    );
+
+    // Input clamp
+    logic [127:0] clamped;
+
+    for (genvar n = 0; n < 8; n++) begin : g_clamp
+        logic signed [15:0] lane;
+        assign lane = beat_data[16*n +: 16];
+        always_comb begin
+            if (lane > 16'sd16383) begin
+                clamped[16*n +: 16] = 16'sd16383;
+            end else if (lane < -16'sd16384) begin
+                clamped[16*n +: 16] = -16'sd16384;
+            end else begin
+                clamped[16*n +: 16] = lane;
+            end
+        end
+    end
+
+    // --------------------------------------------------------------------
+    // Pairing and write
+    // --------------------------------------------------------------------
+
+    // Word m holds beats 2m and 2m+1 and goes to bank m mod 2
+    logic         odd_beat_q;
+    logic [127:0] low_half_q;
+    logic         write_pending_q;
+    logic [255:0] write_word_q;
+    logic [7:0]   write_pointer_q;
+    logic         written_q;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            odd_beat_q      <= 1'b0;
+            write_pending_q <= 1'b0;
+            write_pointer_q <= '0;
+            written_q       <= 1'b0;
+        end else begin
+            if (beat_valid) begin
+                odd_beat_q <= ~odd_beat_q;
+            end
+            write_pending_q <= beat_valid & odd_beat_q;
+            if (write_pending_q) begin
+                write_pointer_q <= write_pointer_q + 8'd1;
+            end
+            written_q <= write_pending_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (beat_valid & ~odd_beat_q) begin
+            low_half_q <= clamped;
+        end
+        if (beat_valid & odd_beat_q) begin
+            write_word_q <= {clamped, low_half_q};
+        end
+    end
+
+    assign tin_beats_written = {written_q, 1'b0};
+
+    // --------------------------------------------------------------------
+    // Prefetch
+    // --------------------------------------------------------------------
+
+    // Two word entries, entry e holding the words of bank e. A write has
+    // priority, and a read that meets it on one bank waits a cycle.
+    logic [7:0]   read_pointer_q;
+    logic [1:0]   entry_valid_q;
+    logic [255:0] entry_q [2];
+    logic         head_entry_q;
+    logic         head_upper_q;
+    logic         read_issue;
+    logic         read_bank;
+    logic         read_pending_q;
+    logic         read_pending_bank_q;
+    logic         words_ready;
+    logic         entry_free;
+    logic         word_done;
+
+    assign read_bank   = read_pointer_q[0];
+    assign words_ready = write_pointer_q != read_pointer_q;
+    assign word_done   = head_take & head_upper_q;
+    assign entry_free  = ~entry_valid_q[read_bank] | (word_done & (head_entry_q == read_bank));
+    assign read_issue  = words_ready & entry_free & ~(write_pending_q & (write_pointer_q[0] == read_bank));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_pointer_q      <= '0;
+            read_pending_q      <= 1'b0;
+            read_pending_bank_q <= 1'b0;
+            entry_valid_q       <= '0;
+            head_entry_q        <= 1'b0;
+            head_upper_q        <= 1'b0;
+        end else begin
+            read_pending_q      <= read_issue;
+            read_pending_bank_q <= read_bank;
+            if (read_issue) begin
+                read_pointer_q <= read_pointer_q + 8'd1;
+            end
+
+            if (head_take) begin
+                head_upper_q <= ~head_upper_q;
+            end
+            if (word_done) begin
+                head_entry_q <= ~head_entry_q;
+            end
+
+            for (int e = 0; e < 2; e++) begin
+                if (read_pending_q & (read_pending_bank_q == e[0])) begin
+                    entry_valid_q[e] <= 1'b1;
+                end else if (word_done & (head_entry_q == e[0])) begin
+                    entry_valid_q[e] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Macros
+    logic [255:0] read_data [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        logic       bank_write;
+        logic       bank_read;
+        logic [5:0] bank_address;
+
+        assign bank_write   = write_pending_q & (write_pointer_q[0] == b[0]);
+        assign bank_read    = read_issue & (read_bank == b[0]);
+        assign bank_address = bank_write ? write_pointer_q[6:1] : read_pointer_q[6:1];
+
+        sram_64x256 u_tin (
+            .clk        (clk),
+            .enable     (bank_write | bank_read),
+            .write      (bank_write),
+            .address    (bank_address),
+            .write_data (write_word_q),
+            .read_data  (read_data[b])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            if (read_pending_q & (read_pending_bank_q == e[0])) begin
+                entry_q[e] <= read_data[e];
+            end
+        end
+    end
+
+    assign head_beat = head_upper_q ? entry_q[head_entry_q][255:128] : entry_q[head_entry_q][127:0];
+
+endmodule
