@@ -1,0 +1,103 @@
+// ==========================================================================
+// l1_output.sv
+// L-1 level buffer and coefficient link
+// ==========================================================================
+
+module l1_output (
+    input  logic          clk,
+    input  logic          reset,
+
+    input  logic          level_valid,
+    input  logic [63:0]   level_data,
+    input  logic          level_last,
+
+    // One credit for every beat that the buffer and skid can hold
+    input  logic          consume,
+    output logic          room,
+
+    output logic [63:0]   l1_data,
+    output logic          l1_valid,
+    input  logic          l1_ready,
+    output logic          l1_last
+);
+
+    localparam int DEPTH   = 4;
+    localparam int CREDITS = DEPTH + 2;
+
+    // ----------------------------------------------------------------------
+    // Buffer
+    // ----------------------------------------------------------------------
+
+    logic [DEPTH-1:0][64:0] entry;
+    logic [1:0]             write_pointer;
+    logic [1:0]             read_pointer;
+    logic [2:0]             count;
+    logic                   skid_ready;
+    logic                   pop;
+
+    assign pop = (count != 3'd0) & skid_ready;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 2'd0;
+            read_pointer  <= 2'd0;
+            count         <= 3'd0;
+        end else begin
+            count <= count + 3'(level_valid) - 3'(pop);
+            if (level_valid) begin
+                write_pointer <= write_pointer + 2'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (level_valid) begin
+            entry[write_pointer] <= {level_last, level_data};
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Link
+    // ----------------------------------------------------------------------
+
+    logic [64:0] link_data;
+
+    stream_skid #(
+        .WIDTH (65)
+    ) u_skid (
+        .clk       (clk),
+        .reset     (reset),
+        .in_data   (entry[read_pointer]),
+        .in_valid  (count != 3'd0),
+        .in_ready  (skid_ready),
+        .out_data  (link_data),
+        .out_valid (l1_valid),
+        .out_ready (l1_ready)
+    );
+
+    assign l1_data = link_data[63:0];
+    assign l1_last = link_data[64];
+
+    // ----------------------------------------------------------------------
+    // Credits
+    // ----------------------------------------------------------------------
+
+    logic [2:0] credits;
+    logic [2:0] credits_next;
+
+    assign credits_next = credits - 3'(consume) + 3'(l1_valid & l1_ready);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            credits <= 3'(CREDITS);
+            room    <= 1'b0;
+        end else begin
+            credits <= credits_next;
+            room    <= (credits_next != 3'd0);
+        end
+    end
+
+endmodule

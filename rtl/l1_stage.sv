@@ -1,0 +1,342 @@
+// ==========================================================================
+// l1_stage.sv
+// Downsampler, L-1 quantize and reconstruction
+// ==========================================================================
+
+module l1_stage (
+    input  logic               clk,
+    input  logic               reset,
+    input  logic               scan_en,
+
+    // Taken source beat
+    input  logic               take,
+    input  logic               beat_bottom,
+    input  logic [127:0]       beat_data,
+    input  logic [3:0]         block_row,
+    input  logic [3:0]         block_column,
+    input  logic               tile_parity,
+    input  logic               block_coded,
+    input  logic               block_l1_last,
+    input  logic [39:0]        base_block,
+
+    // Tile settings
+    input  logic [1:0][15:0]   context_l1_recip,
+    input  logic [1:0][15:0]   context_l1_round,
+    input  logic [1:0][15:0]   context_l1_step,
+
+    // L-1 levels of coded blocks
+    output logic               level_valid,
+    output logic [63:0]        level_data,
+    output logic               level_last,
+
+    // Block three cycles ahead of its reconstruction
+    output logic               lookahead_valid,
+    output logic               lookahead_parity,
+    output logic [3:0]         lookahead_row,
+    output logic [3:0]         lookahead_column,
+
+    // Reconstruction, samples (0,0), (0,1), (1,0), (1,1)
+    output logic               recon_valid,
+    output logic               recon_parity,
+    output logic [3:0]         recon_row,
+    output logic [3:0]         recon_column,
+    output logic [3:0][9:0]    recon
+);
+
+    // ----------------------------------------------------------------------
+    // Valid chain and block tags
+    // ----------------------------------------------------------------------
+
+    logic       start;
+    logic [9:1] valid;
+
+    assign start = take & beat_bottom;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            valid <= '0;
+        end else begin
+            valid <= {valid[8:1], start};
+        end
+    end
+
+    typedef struct packed {
+        logic       parity;
+        logic [3:0] row;
+        logic [3:0] column;
+        logic       coded;
+        logic       last;
+        logic [1:0] base;
+    } block_tag_t;
+
+    block_tag_t tag1;
+    block_tag_t tag2;
+    block_tag_t tag3;
+    block_tag_t tag4;
+    block_tag_t tag5;
+    block_tag_t tag6;
+    block_tag_t tag7;
+    block_tag_t tag8;
+    block_tag_t tag9;
+
+    // ----------------------------------------------------------------------
+    // Downsample
+    // ----------------------------------------------------------------------
+
+    logic [1:0][9:0] half_mean;
+    logic [1:0][9:0] top_mean;
+
+    for (genvar x = 0; x < 2; x++) begin : g_mean
+        logic [11:0] sum;
+
+        assign sum = 12'(beat_data[16*(2*x) +: 10])
+                   + 12'(beat_data[16*(2*x+1) +: 10])
+                   + 12'(beat_data[16*(2*x+4) +: 10])
+                   + 12'(beat_data[16*(2*x+5) +: 10])
+                   + 12'd2;
+        assign half_mean[x] = sum[11:2];
+    end
+
+    always_ff @(posedge clk) begin
+        if (take & ~beat_bottom) begin
+            top_mean <= half_mean;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage 1: means and base block
+    // ----------------------------------------------------------------------
+
+    logic            clk_stage1;
+    logic [3:0][9:0] mean;
+    logic [3:0][9:0] base;
+    logic [1:0]      base_index;
+    logic [3:0][39:0] base_store;
+
+    clock_gate u_gate_stage1 (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (clk_stage1)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            base_index <= 2'd0;
+        end else if (start) begin
+            base_index <= base_index + 2'd1;
+        end
+    end
+
+    // Four entries cover the eight cycles from here to the reconstruction
+    always_ff @(posedge clk_stage1) begin
+        mean                  <= {half_mean, top_mean};
+        base                  <= base_block;
+        base_store[base_index] <= base_block;
+        tag1.parity            <= tile_parity;
+        tag1.row               <= block_row;
+        tag1.column            <= block_column;
+        tag1.coded             <= block_coded;
+        tag1.last              <= block_l1_last;
+        tag1.base              <= base_index;
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage 2: residual and first butterfly
+    // ----------------------------------------------------------------------
+
+    logic                    clk_stage2;
+    logic signed [10:0]      residual [4];
+    logic signed [11:0]      pair_sum_top;
+    logic signed [11:0]      pair_sum_bottom;
+    logic signed [11:0]      pair_difference_top;
+    logic signed [11:0]      pair_difference_bottom;
+
+    for (genvar n = 0; n < 4; n++) begin : g_residual
+        assign residual[n] = $signed({1'b0, mean[n]}) - $signed({1'b0, base[n]});
+    end
+
+    clock_gate u_gate_stage2 (
+        .clk         (clk),
+        .enable      (valid[1]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_stage2)
+    );
+
+    always_ff @(posedge clk_stage2) begin
+        pair_sum_top           <= 12'(residual[0]) + 12'(residual[1]);
+        pair_sum_bottom        <= 12'(residual[2]) + 12'(residual[3]);
+        pair_difference_top    <= 12'(residual[0]) - 12'(residual[1]);
+        pair_difference_bottom <= 12'(residual[2]) - 12'(residual[3]);
+        tag2                   <= tag1;
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage 3: second butterfly, coefficients A, H, V, D
+    // ----------------------------------------------------------------------
+
+    logic                    clk_stage3;
+    logic signed [12:0]      coefficient [4];
+    logic [15:0]             recip;
+    logic [15:0]             round;
+
+    clock_gate u_gate_stage3 (
+        .clk         (clk),
+        .enable      (valid[2]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_stage3)
+    );
+
+    always_ff @(posedge clk_stage3) begin
+        coefficient[0] <= 13'(pair_sum_top) + 13'(pair_sum_bottom);
+        coefficient[1] <= 13'(pair_difference_top) + 13'(pair_difference_bottom);
+        coefficient[2] <= 13'(pair_sum_top) - 13'(pair_sum_bottom);
+        coefficient[3] <= 13'(pair_difference_top) - 13'(pair_difference_bottom);
+        recip          <= context_l1_recip[tag2.parity];
+        round          <= context_l1_round[tag2.parity];
+        tag3           <= tag2;
+    end
+
+    // ----------------------------------------------------------------------
+    // Stages 4 to 7: quantize and dequantize
+    // ----------------------------------------------------------------------
+
+    logic clk_quantize;
+    logic clk_dequantize;
+    logic clk_tags;
+
+    clock_gate u_gate_quantize (
+        .clk         (clk),
+        .enable      (valid[3] | valid[4]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_quantize)
+    );
+
+    clock_gate u_gate_dequantize (
+        .clk         (clk),
+        .enable      (valid[5] | valid[6]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_dequantize)
+    );
+
+    clock_gate u_gate_tags (
+        .clk         (clk),
+        .enable      (|valid[6:3]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_tags)
+    );
+
+    logic signed [15:0]      level [4];
+    logic signed [15:0]      restored [4];
+    logic [15:0]             step;
+
+    for (genvar n = 0; n < 4; n++) begin : g_quantize
+        dz_quantizer u_quantizer (
+            .clk    (clk_quantize),
+            .enable (1'b1),
+            .value  (16'(coefficient[n])),
+            .recip  (recip),
+            .round  (round),
+            .level  (level[n])
+        );
+
+        dequantizer u_dequantizer (
+            .clk    (clk_dequantize),
+            .enable (1'b1),
+            .level  (level[n]),
+            .step   (step),
+            .value  (restored[n])
+        );
+    end
+
+    always_ff @(posedge clk_tags) begin
+        tag4 <= tag3;
+        tag5 <= tag4;
+        tag6 <= tag5;
+        tag7 <= tag6;
+        step <= context_l1_step[tag4.parity];
+    end
+
+    // Levels leave with the block's stage 5 tag
+    assign level_valid = valid[5] & tag5.coded;
+    assign level_data  = {level[3], level[2], level[1], level[0]};
+    assign level_last  = tag5.last;
+
+    assign lookahead_valid  = valid[6];
+    assign lookahead_parity = tag6.parity;
+    assign lookahead_row    = tag6.row;
+    assign lookahead_column = tag6.column;
+
+    // ----------------------------------------------------------------------
+    // Stage 8: first inverse butterfly
+    // ----------------------------------------------------------------------
+
+    logic                clk_stage8;
+    logic signed [16:0]  inverse_sum_first;
+    logic signed [16:0]  inverse_sum_second;
+    logic signed [16:0]  inverse_difference_first;
+    logic signed [16:0]  inverse_difference_second;
+
+    clock_gate u_gate_stage8 (
+        .clk         (clk),
+        .enable      (valid[7]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_stage8)
+    );
+
+    always_ff @(posedge clk_stage8) begin
+        inverse_sum_first         <= 17'(restored[0]) + 17'(restored[1]);
+        inverse_sum_second        <= 17'(restored[2]) + 17'(restored[3]);
+        inverse_difference_first  <= 17'(restored[0]) - 17'(restored[1]);
+        inverse_difference_second <= 17'(restored[2]) - 17'(restored[3]);
+        tag8                      <= tag7;
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage 9: second inverse butterfly, add base and clamp
+    // ----------------------------------------------------------------------
+
+    // The base is added as 4b ahead of the shift, which equals adding it
+    // after the shift and saves one adder in the chain.
+    function automatic logic [9:0] reconstruct(input logic signed [16:0] first,
+                                               input logic signed [16:0] second,
+                                               input logic [9:0]         base_sample);
+        logic signed [18:0] total;
+        logic signed [16:0] shifted;
+        total   = 19'(first) + 19'(second) + 19'({base_sample, 2'b00});
+        shifted = total[18:2];
+        if (shifted < 0) begin
+            return 10'd0;
+        end else if (shifted > 17'sd1023) begin
+            return 10'd1023;
+        end else begin
+            return shifted[9:0];
+        end
+    endfunction
+
+    logic            clk_stage9;
+    logic [39:0]     late_base;
+
+    assign late_base = base_store[tag8.base];
+
+    clock_gate u_gate_stage9 (
+        .clk         (clk),
+        .enable      (valid[8]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_stage9)
+    );
+
+    always_ff @(posedge clk_stage9) begin
+        recon[0]      <= reconstruct(inverse_sum_first, inverse_sum_second, late_base[9:0]);
+        recon[1]      <= reconstruct(inverse_difference_first, inverse_difference_second, late_base[19:10]);
+        recon[2]      <= reconstruct(inverse_sum_first, -inverse_sum_second, late_base[29:20]);
+        recon[3]      <= reconstruct(inverse_difference_first, -inverse_difference_second, late_base[39:30]);
+        tag9          <= tag8;
+    end
+
+    assign recon_valid  = valid[9];
+    assign recon_parity = tag9.parity;
+    assign recon_row    = tag9.row;
+    assign recon_column = tag9.column;
+
+endmodule

@@ -1,0 +1,157 @@
+// ==========================================================================
+// line_buffer.sv
+// Rows above the tile row in LB0 to LB7
+// ==========================================================================
+
+module line_buffer (
+    input  logic               clk,
+    input  logic               reset,
+
+    // Block three cycles ahead of its reconstruction
+    input  logic               lookahead_valid,
+    input  logic               lookahead_parity,
+    input  logic [3:0]         lookahead_row,
+    input  logic [3:0]         lookahead_column,
+
+    // Reconstruction
+    input  logic               recon_valid,
+    input  logic               recon_parity,
+    input  logic [3:0]         recon_row,
+    input  logic [3:0]         recon_column,
+    input  logic [3:0][9:0]    recon,
+
+    input  logic [1:0][7:0]    context_column,
+    input  logic [1:0]         context_first_row,
+    input  logic [1:0]         context_last_column,
+
+    // Rows -2 and -1 over the block's two columns, with its reconstruction
+    output logic [3:0][9:0]    above
+);
+
+    // A word holds 8 samples of one row, and word k of row 14 or 15 of the
+    // tile row lies in bank {k[1:0], row} at address k[8:2]. The six words
+    // that a tile reads and the four that it writes are in different banks.
+
+    // ----------------------------------------------------------------------
+    // Read request, for blocks of block row 1
+    // ----------------------------------------------------------------------
+
+    logic       read;
+    logic [8:0] read_word;
+    logic [1:0] read_lanes;
+    logic       landing;
+    logic [1:0] landing_bank;
+    logic [1:0] landing_lanes;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read <= 1'b0;
+        end else begin
+            read <= lookahead_valid
+                  & (lookahead_row == 4'd1)
+                  & ~context_first_row[lookahead_parity]
+                  & ~((lookahead_column == 4'd8) & context_last_column[lookahead_parity]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_word  <= {context_column[lookahead_parity], 1'b0} + 9'(lookahead_column[3:2]);
+        read_lanes <= lookahead_column[1:0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            landing <= 1'b0;
+        end else begin
+            landing <= read;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read) begin
+            landing_bank  <= read_word[1:0];
+            landing_lanes <= read_lanes;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Write of rows 14 and 15, one word of each row for every four blocks
+    // ----------------------------------------------------------------------
+
+    logic [1:0][7:0][9:0] gather;
+    logic                 write;
+    logic [8:0]           write_word;
+
+    always_ff @(posedge clk) begin
+        if (recon_valid & (recon_row == 4'd7) & ~recon_column[3]) begin
+            gather[0][{recon_column[1:0], 1'b0}] <= recon[0];
+            gather[0][{recon_column[1:0], 1'b1}] <= recon[1];
+            gather[1][{recon_column[1:0], 1'b0}] <= recon[2];
+            gather[1][{recon_column[1:0], 1'b1}] <= recon[3];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write <= 1'b0;
+        end else begin
+            write <= recon_valid & (recon_row == 4'd7) & ~recon_column[3]
+                   & (recon_column[1:0] == 2'd3);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_word <= {context_column[recon_parity], 1'b0} + 9'(recon_column[2]);
+    end
+
+    // ----------------------------------------------------------------------
+    // LB0 to LB7
+    // ----------------------------------------------------------------------
+
+    // A read serves block row 1 and a write block row 7, at least 37 cycles
+    // apart for any order of tiles, so one bank never sees both in a cycle.
+    // This also orders the rows for DR-7: on a plane one tile wide, tile
+    // (r+1, 0) reads word 0 at least 40 source beats after tile (r, 0) wrote
+    // it, because block (7,7) comes 20 blocks ahead of block (1,0) of the
+    // next tile and both steps run a fixed number of cycles after the take.
+    logic [7:0][127:0] bank_data;
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+        logic         bank_write;
+        logic         bank_read;
+        logic [127:0] write_data;
+
+        assign bank_write = write & (write_word[1:0] == b[2:1]);
+        assign bank_read  = read & (read_word[1:0] == b[2:1]);
+
+        for (genvar n = 0; n < 8; n++) begin : g_lane
+            assign write_data[16*n +: 16] = {6'd0, gather[b % 2][n]};
+        end
+
+        sram_256x128 u_bank (
+            .clk        (clk),
+            .enable     (bank_write | bank_read),
+            .write      (bank_write),
+            .address    ({1'b0, bank_write ? write_word[8:2] : read_word[8:2]}),
+            .write_data (write_data),
+            .read_data  (bank_data[b])
+        );
+    end
+
+    // Lane select and register before the window
+    logic [127:0] row_minus_2;
+    logic [127:0] row_minus_1;
+
+    assign row_minus_2 = bank_data[{landing_bank, 1'b0}];
+    assign row_minus_1 = bank_data[{landing_bank, 1'b1}];
+
+    always_ff @(posedge clk) begin
+        if (landing) begin
+            above[0] <= row_minus_2[32*landing_lanes +: 10];
+            above[1] <= row_minus_2[32*landing_lanes + 16 +: 10];
+            above[2] <= row_minus_1[32*landing_lanes +: 10];
+            above[3] <= row_minus_1[32*landing_lanes + 16 +: 10];
+        end
+    end
+
+endmodule
