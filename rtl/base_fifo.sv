@@ -87,7 +87,7 @@ module base_fifo (
         assign packed_data[10*n +: 10] = port_data[16*n +: 10];
     end
 
-    logic [1:0][63:0] bank_data;
+    logic [63:0] bank_data [2];
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
         logic bank_write;

@@ -78,8 +78,10 @@ module l1_output (
         .out_ready (l1_ready)
     );
 
+    // The skid data has no reset, so the last flag is qualified to stay
+    // known while the link is idle
     assign l1_data = link_data[63:0];
-    assign l1_last = link_data[64];
+    assign l1_last = link_data[64] & l1_valid;
 
     // ----------------------------------------------------------------------
     // Credits

@@ -103,7 +103,7 @@ module source_delay (
     // SRC0 and SRC1
     // ----------------------------------------------------------------------
 
-    logic [1:0][63:0] bank_data;
+    logic [63:0] bank_data [2];
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
         logic        hold_hit;

@@ -108,14 +108,22 @@ module upsampler_filter (
         .gated_clk   (clk_horizontal)
     );
 
+    logic signed [15:0]    horizontal_next [5][4];
+
+    for (genvar r = 0; r < 5; r++) begin : g_horizontal
+        assign horizontal_next[r][0] = 16'(tap_even(20'(rows[r][0]), 20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3])));
+        assign horizontal_next[r][1] = 16'(tap_odd(20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4])));
+        assign horizontal_next[r][2] = 16'(tap_even(20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4])));
+        assign horizontal_next[r][3] = 16'(tap_odd(20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4]), 20'(rows[r][5])));
+    end
+
     always_ff @(posedge clk_horizontal) begin
         for (int r = 0; r < 5; r++) begin
-            horizontal[r][0] <= 16'(tap_even(20'(rows[r][0]), 20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3])));
-            horizontal[r][1] <= 16'(tap_odd(20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4])));
-            horizontal[r][2] <= 16'(tap_even(20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4])));
-            horizontal[r][3] <= 16'(tap_odd(20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4]), 20'(rows[r][5])));
+            for (int x = 0; x < 4; x++) begin
+                horizontal[r][x] <= horizontal_next[r][x];
+            end
         end
-        center_1 <= rows[2][3:2];
+        center_1   <= rows[2][3:2];
         tag_1    <= {beat_parity, beat_first, beat_last};
     end
 

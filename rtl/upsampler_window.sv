@@ -57,8 +57,8 @@ module upsampler_window (
     // Two block rows of the tile, slot I mod 2, and the left context that
     // the next tile takes from columns 14 and 15, one bank per tile parity.
     // Entry k of a left bank holds rows 2k-2 and 2k-1.
-    logic [1:0][8:0][3:0][9:0] ring;
-    logic [1:0][9:0][3:0][9:0] left;
+    logic [3:0][9:0] ring [2][9];
+    logic [3:0][9:0] left [2][10];
 
     logic clk_ring;
     logic clk_left;
@@ -137,14 +137,12 @@ module upsampler_window (
     assign column_rows = repeat_edges(column_raw, top_edge, bottom_edge);
 
     // Picture right repeats column 15
-    always_comb begin
-        column_pair = column_rows;
-        if ((recon_column == 4'd8) & last_column) begin
-            for (int p = 0; p < 6; p++) begin
-                column_pair[p][0] = window[p][5];
-                column_pair[p][1] = window[p][5];
-            end
-        end
+    logic right_edge;
+
+    assign right_edge = (recon_column == 4'd8) & last_column;
+
+    for (genvar p = 0; p < 6; p++) begin : g_right
+        assign column_pair[p] = right_edge ? {2{window[p][5]}} : column_rows[p];
     end
 
     // Left context for the first column pair, picture left repeating column 0
@@ -168,25 +166,24 @@ module upsampler_window (
 
     assign left_rows = repeat_edges(left_raw, top_edge, bottom_edge);
 
-    always_comb begin
-        for (int p = 0; p < 6; p++) begin
-            left_pair[p] = first_column ? {2{column_rows[p][0]}} : left_rows[p];
-        end
+    for (genvar p = 0; p < 6; p++) begin : g_left
+        assign left_pair[p] = first_column ? {2{column_rows[p][0]}} : left_rows[p];
     end
 
     // ----------------------------------------------------------------------
     // Window, shifted left by one column pair for every block
     // ----------------------------------------------------------------------
 
+    logic [5:0][5:0][9:0] window_next;
+
+    for (genvar p = 0; p < 6; p++) begin : g_shift
+        assign window_next[p][5:4] = column_pair[p];
+        assign window_next[p][3:2] = (recon_column == 4'd0) ? left_pair[p] : window[p][5:4];
+        assign window_next[p][1:0] = window[p][3:2];
+    end
+
     always_ff @(posedge clk_window) begin
-        for (int p = 0; p < 6; p++) begin
-            if (recon_column == 4'd0) begin
-                window[p][3:2] <= left_pair[p];
-            end else begin
-                window[p][3:0] <= window[p][5:2];
-            end
-            window[p][5:4] <= column_pair[p];
-        end
+        window <= window_next;
     end
 
     always_ff @(posedge clk) begin
