@@ -48,7 +48,7 @@ module l1_stage (
     // ----------------------------------------------------------------------
 
     logic       start;
-    logic [9:1] valid;
+    logic [10:1] valid;
 
     assign start = take & beat_bottom;
 
@@ -56,7 +56,7 @@ module l1_stage (
         if (reset) begin
             valid <= '0;
         end else begin
-            valid <= {valid[8:1], start};
+            valid <= {valid[9:1], start};
         end
     end
 
@@ -66,7 +66,7 @@ module l1_stage (
         logic [3:0] column;
         logic       coded;
         logic       last;
-        logic [1:0] base;
+        logic [2:0] base;
     } block_tag_t;
 
     block_tag_t tag1;
@@ -78,6 +78,7 @@ module l1_stage (
     block_tag_t tag7;
     block_tag_t tag8;
     block_tag_t tag9;
+    block_tag_t tag10;
 
     // ----------------------------------------------------------------------
     // Downsample
@@ -110,8 +111,8 @@ module l1_stage (
     logic            clk_stage1;
     logic [3:0][9:0] mean;
     logic [3:0][9:0] base;
-    logic [1:0]      base_index;
-    logic [3:0][39:0] base_store;
+    logic [2:0]      base_index;
+    logic [39:0]     base_store [5];
 
     clock_gate u_gate_stage1 (
         .clk         (clk),
@@ -122,13 +123,13 @@ module l1_stage (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            base_index <= 2'd0;
+            base_index <= 3'd0;
         end else if (start) begin
-            base_index <= base_index + 2'd1;
+            base_index <= (base_index == 3'd4) ? 3'd0 : base_index + 3'd1;
         end
     end
 
-    // Four entries cover the eight cycles from here to the reconstruction
+    // Five entries cover the nine cycles from here to the reconstruction
     always_ff @(posedge clk_stage1) begin
         mean                  <= {half_mean, top_mean};
         base                  <= base_block;
@@ -175,10 +176,20 @@ module l1_stage (
     // Stage 3: second butterfly, coefficients A, H, V, D
     // ----------------------------------------------------------------------
 
+    // Two quantizers and two dequantizers serve a block over its two
+    // cycles: A and H go first, V and D one cycle later.
     logic                    clk_stage3;
+    logic                    clk_operand;
     logic signed [12:0]      coefficient [4];
+    logic signed [12:0]      operand [2];
+    logic signed [12:0]      operand_later [2];
     logic [15:0]             recip;
     logic [15:0]             round;
+
+    assign coefficient[0] = 13'(pair_sum_top) + 13'(pair_sum_bottom);
+    assign coefficient[1] = 13'(pair_difference_top) + 13'(pair_difference_bottom);
+    assign coefficient[2] = 13'(pair_sum_top) - 13'(pair_sum_bottom);
+    assign coefficient[3] = 13'(pair_difference_top) - 13'(pair_difference_bottom);
 
     clock_gate u_gate_stage3 (
         .clk         (clk),
@@ -187,14 +198,24 @@ module l1_stage (
         .gated_clk   (clk_stage3)
     );
 
+    clock_gate u_gate_operand (
+        .clk         (clk),
+        .enable      (valid[2] | valid[3]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_operand)
+    );
+
     always_ff @(posedge clk_stage3) begin
-        coefficient[0] <= 13'(pair_sum_top) + 13'(pair_sum_bottom);
-        coefficient[1] <= 13'(pair_difference_top) + 13'(pair_difference_bottom);
-        coefficient[2] <= 13'(pair_sum_top) - 13'(pair_sum_bottom);
-        coefficient[3] <= 13'(pair_difference_top) - 13'(pair_difference_bottom);
-        recip          <= context_l1_recip[tag2.parity];
-        round          <= context_l1_round[tag2.parity];
-        tag3           <= tag2;
+        operand_later[0] <= coefficient[2];
+        operand_later[1] <= coefficient[3];
+        recip            <= context_l1_recip[tag2.parity];
+        round            <= context_l1_round[tag2.parity];
+        tag3             <= tag2;
+    end
+
+    always_ff @(posedge clk_operand) begin
+        operand[0] <= valid[3] ? operand_later[0] : coefficient[0];
+        operand[1] <= valid[3] ? operand_later[1] : coefficient[1];
     end
 
     // ----------------------------------------------------------------------
@@ -207,34 +228,35 @@ module l1_stage (
 
     clock_gate u_gate_quantize (
         .clk         (clk),
-        .enable      (valid[3] | valid[4]),
+        .enable      (|valid[5:3]),
         .test_enable (scan_en),
         .gated_clk   (clk_quantize)
     );
 
     clock_gate u_gate_dequantize (
         .clk         (clk),
-        .enable      (valid[5] | valid[6]),
+        .enable      (|valid[7:5]),
         .test_enable (scan_en),
         .gated_clk   (clk_dequantize)
     );
 
     clock_gate u_gate_tags (
         .clk         (clk),
-        .enable      (|valid[6:3]),
+        .enable      (|valid[9:3]),
         .test_enable (scan_en),
         .gated_clk   (clk_tags)
     );
 
-    logic signed [15:0]      level [4];
-    logic signed [15:0]      restored [4];
+    logic signed [15:0]      level [2];
+    logic signed [15:0]      level_first [2];
+    logic signed [15:0]      restored [2];
     logic [15:0]             step;
 
-    for (genvar n = 0; n < 4; n++) begin : g_quantize
+    for (genvar n = 0; n < 2; n++) begin : g_quantize
         dz_quantizer u_quantizer (
             .clk    (clk_quantize),
             .enable (1'b1),
-            .value  (16'(coefficient[n])),
+            .value  (16'(operand[n])),
             .recip  (recip),
             .round  (round),
             .level  (level[n])
@@ -250,28 +272,41 @@ module l1_stage (
     end
 
     always_ff @(posedge clk_tags) begin
-        tag4 <= tag3;
-        tag5 <= tag4;
-        tag6 <= tag5;
-        tag7 <= tag6;
-        step <= context_l1_step[tag4.parity];
+        tag4  <= tag3;
+        tag5  <= tag4;
+        tag6  <= tag5;
+        tag7  <= tag6;
+        tag8  <= tag7;
+        tag9  <= tag8;
+        tag10 <= tag9;
     end
 
-    // Levels leave with the block's stage 5 tag
-    assign level_valid = valid[5] & tag5.coded;
-    assign level_data  = {level[3], level[2], level[1], level[0]};
-    assign level_last  = tag5.last;
+    always_ff @(posedge clk) begin
+        if (valid[4]) begin
+            step <= context_l1_step[tag4.parity];
+        end
+        if (valid[5]) begin
+            level_first[0] <= level[0];
+            level_first[1] <= level[1];
+        end
+    end
 
-    assign lookahead_valid  = valid[6];
-    assign lookahead_parity = tag6.parity;
-    assign lookahead_row    = tag6.row;
-    assign lookahead_column = tag6.column;
+    // Levels of A and H wait one cycle for V and D
+    assign level_valid = valid[6] & tag6.coded;
+    assign level_data  = {level[1], level[0], level_first[1], level_first[0]};
+    assign level_last  = tag6.last;
+
+    assign lookahead_valid  = valid[7];
+    assign lookahead_parity = tag7.parity;
+    assign lookahead_row    = tag7.row;
+    assign lookahead_column = tag7.column;
 
     // ----------------------------------------------------------------------
-    // Stage 8: first inverse butterfly
+    // Stages 8 and 9: first inverse butterfly, one pair a cycle
     // ----------------------------------------------------------------------
 
     logic                clk_stage8;
+    logic                clk_stage9;
     logic signed [16:0]  inverse_sum_first;
     logic signed [16:0]  inverse_sum_second;
     logic signed [16:0]  inverse_difference_first;
@@ -284,16 +319,25 @@ module l1_stage (
         .gated_clk   (clk_stage8)
     );
 
+    clock_gate u_gate_stage9 (
+        .clk         (clk),
+        .enable      (valid[8]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_stage9)
+    );
+
     always_ff @(posedge clk_stage8) begin
-        inverse_sum_first         <= 17'(restored[0]) + 17'(restored[1]);
-        inverse_sum_second        <= 17'(restored[2]) + 17'(restored[3]);
-        inverse_difference_first  <= 17'(restored[0]) - 17'(restored[1]);
-        inverse_difference_second <= 17'(restored[2]) - 17'(restored[3]);
-        tag8                      <= tag7;
+        inverse_sum_first        <= 17'(restored[0]) + 17'(restored[1]);
+        inverse_difference_first <= 17'(restored[0]) - 17'(restored[1]);
+    end
+
+    always_ff @(posedge clk_stage9) begin
+        inverse_sum_second        <= 17'(restored[0]) + 17'(restored[1]);
+        inverse_difference_second <= 17'(restored[0]) - 17'(restored[1]);
     end
 
     // ----------------------------------------------------------------------
-    // Stage 9: second inverse butterfly, add base and clamp
+    // Stage 10: second inverse butterfly, add base and clamp
     // ----------------------------------------------------------------------
 
     // The base is added as 4b ahead of the shift, which equals adding it
@@ -314,29 +358,28 @@ module l1_stage (
         end
     endfunction
 
-    logic            clk_stage9;
+    logic            clk_stage10;
     logic [39:0]     late_base;
 
-    assign late_base = base_store[tag8.base];
+    assign late_base = base_store[tag9.base];
 
-    clock_gate u_gate_stage9 (
+    clock_gate u_gate_stage10 (
         .clk         (clk),
-        .enable      (valid[8]),
+        .enable      (valid[9]),
         .test_enable (scan_en),
-        .gated_clk   (clk_stage9)
+        .gated_clk   (clk_stage10)
     );
 
-    always_ff @(posedge clk_stage9) begin
-        recon[0]      <= reconstruct(inverse_sum_first, inverse_sum_second, late_base[9:0]);
-        recon[1]      <= reconstruct(inverse_difference_first, inverse_difference_second, late_base[19:10]);
-        recon[2]      <= reconstruct(inverse_sum_first, -inverse_sum_second, late_base[29:20]);
-        recon[3]      <= reconstruct(inverse_difference_first, -inverse_difference_second, late_base[39:30]);
-        tag9          <= tag8;
+    always_ff @(posedge clk_stage10) begin
+        recon[0] <= reconstruct(inverse_sum_first, inverse_sum_second, late_base[9:0]);
+        recon[1] <= reconstruct(inverse_difference_first, inverse_difference_second, late_base[19:10]);
+        recon[2] <= reconstruct(inverse_sum_first, -inverse_sum_second, late_base[29:20]);
+        recon[3] <= reconstruct(inverse_difference_first, -inverse_difference_second, late_base[39:30]);
     end
 
-    assign recon_valid  = valid[9];
-    assign recon_parity = tag9.parity;
-    assign recon_row    = tag9.row;
-    assign recon_column = tag9.column;
+    assign recon_valid  = valid[10];
+    assign recon_parity = tag10.parity;
+    assign recon_row    = tag10.row;
+    assign recon_column = tag10.column;
 
 endmodule
