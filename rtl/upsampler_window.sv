@@ -55,10 +55,11 @@ module upsampler_window (
     // ----------------------------------------------------------------------
 
     // Two block rows of the tile, slot I mod 2, and the left context that
-    // the next tile takes from columns 14 and 15, one bank per tile parity.
-    // Entry k of a left bank holds rows 2k-2 and 2k-1.
+    // the next tile takes from columns 14 and 15. Entry k of the left
+    // context holds rows 2k-2 and 2k-1.
     logic [3:0][9:0] ring [2][9];
-    logic [3:0][9:0] left [2][10];
+    logic [3:0][9:0] left [10];
+    logic [3:0][9:0] pending [2];
 
     logic clk_ring;
     logic clk_left;
@@ -73,7 +74,7 @@ module upsampler_window (
 
     clock_gate u_gate_left (
         .clk         (clk),
-        .enable      (recon_valid & (recon_column == 4'd7)),
+        .enable      (recon_valid & ((recon_column == 4'd7) | (recon_column == 4'd1))),
         .test_enable (scan_en),
         .gated_clk   (clk_left)
     );
@@ -90,10 +91,26 @@ module upsampler_window (
         ring[recon_row[0]][recon_column] <= recon;
     end
 
+    // This tile still reads entry k of the left context up to block
+    // (k+1, 0), after the next tile's entry k is formed at block (k-1, 7).
+    // The new entry waits in one of two registers until block (k+1, 1).
     always_ff @(posedge clk_left) begin
-        left[recon_parity][recon_row + 4'd1] <= recon;
-        if (recon_row == 4'd1) begin
-            left[recon_parity][0] <= above;
+        if (recon_column == 4'd7) begin
+            if (recon_row == 4'd8) begin
+                left[9] <= recon;
+            end else begin
+                pending[~recon_row[0]] <= recon;
+            end
+            if (recon_row == 4'd1) begin
+                left[0] <= above;
+            end
+        end else begin
+            if (recon_row >= 4'd2) begin
+                left[recon_row - 4'd1] <= pending[~recon_row[0]];
+            end
+            if (recon_row == 4'd8) begin
+                left[8] <= pending[0];
+            end
         end
     end
 
@@ -153,9 +170,9 @@ module upsampler_window (
     logic [5:0][1:0][9:0] left_rows;
     logic [5:0][1:0][9:0] left_pair;
 
-    assign left_upper  = left[~recon_parity][recon_row - 4'd1];
-    assign left_middle = left[~recon_parity][recon_row];
-    assign left_lower  = left[~recon_parity][recon_row + 4'd1];
+    assign left_upper  = left[recon_row - 4'd1];
+    assign left_middle = left[recon_row];
+    assign left_lower  = left[recon_row + 4'd1];
 
     assign left_raw[0] = left_upper[1:0];
     assign left_raw[1] = left_upper[3:2];
