@@ -405,12 +405,17 @@ the access was carried out after the reset. If it rises earlier, the access
 was carried out before the reset, which may have undone it, and a read
 returns the value from before the reset.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low and requests are not taken.
-An access in progress when ``reg_rst_n`` falls is abandoned without an
-acknowledge. It may or may not have been carried out in the clk domain. The
-clk-domain registers keep their values. After ``reg_rst_n`` rises, the first
-request is taken once the clk side has finished any abandoned access, which
-takes at most eight ``reg_clk`` cycles.
+From the fourth ``reg_clk`` cycle after ``reg_rst_n`` falls until it rises,
+``reg_ack`` is low and requests are not taken. An access in progress when
+``reg_rst_n`` falls is abandoned, and it may or may not have been carried
+out in the clk domain. An acknowledge that was already crossing can still
+raise ``reg_ack`` in the first three cycles after the fall. The clk-domain
+registers keep their values. A request raised in the first cycle after
+``reg_rst_n`` rises is acknowledged within eight ``reg_clk`` cycles.
+
+When both resets are applied together, the ``reg_rst_n`` rule holds for an
+access in progress: it is abandoned, and the clk-domain reset undoes it if
+it was carried out.
 
 Either reset can be applied alone at any time, or both together.
 
