@@ -123,9 +123,7 @@ module base_fifo (
     end
 
     always_ff @(posedge clk) begin
-        if (read) begin
-            landing_bank <= read_pointer[0];
-        end
+        landing_bank <= read_pointer[0];
     end
 
     // ----------------------------------------------------------------------

@@ -35,6 +35,12 @@ module l1_stage (
     output logic [3:0]         lookahead_row,
     output logic [3:0]         lookahead_column,
 
+    // Block one cycle ahead of its reconstruction
+    output logic               upcoming_valid,
+    output logic               upcoming_parity,
+    output logic [3:0]         upcoming_row,
+    output logic [3:0]         upcoming_column,
+
     // Reconstruction, samples (0,0), (0,1), (1,0), (1,1)
     output logic               recon_valid,
     output logic               recon_parity,
@@ -146,16 +152,11 @@ module l1_stage (
     // Stage 2: residual and first butterfly
     // ----------------------------------------------------------------------
 
-    logic                    clk_stage2;
-    logic signed [10:0]      residual [4];
-    logic signed [11:0]      pair_sum_top;
-    logic signed [11:0]      pair_sum_bottom;
-    logic signed [11:0]      pair_difference_top;
-    logic signed [11:0]      pair_difference_bottom;
-
-    for (genvar n = 0; n < 4; n++) begin : g_residual
-        assign residual[n] = $signed({1'b0, mean[n]}) - $signed({1'b0, base[n]});
-    end
+    logic               clk_stage2;
+    logic signed [11:0] pair_sum_top;
+    logic signed [11:0] pair_sum_bottom;
+    logic signed [11:0] pair_difference_top;
+    logic signed [11:0] pair_difference_bottom;
 
     clock_gate u_gate_stage2 (
         .clk         (clk),
@@ -164,11 +165,13 @@ module l1_stage (
         .gated_clk   (clk_stage2)
     );
 
+    // Each sum takes the means and base samples directly, so that no
+    // residual add sits in series with it
     always_ff @(posedge clk_stage2) begin
-        pair_sum_top           <= 12'(residual[0]) + 12'(residual[1]);
-        pair_sum_bottom        <= 12'(residual[2]) + 12'(residual[3]);
-        pair_difference_top    <= 12'(residual[0]) - 12'(residual[1]);
-        pair_difference_bottom <= 12'(residual[2]) - 12'(residual[3]);
+        pair_sum_top           <= 12'(mean[0]) + 12'(mean[1]) - 12'(base[0]) - 12'(base[1]);
+        pair_sum_bottom        <= 12'(mean[2]) + 12'(mean[3]) - 12'(base[2]) - 12'(base[3]);
+        pair_difference_top    <= 12'(mean[0]) - 12'(mean[1]) - 12'(base[0]) + 12'(base[1]);
+        pair_difference_bottom <= 12'(mean[2]) - 12'(mean[3]) - 12'(base[2]) + 12'(base[3]);
         tag2                   <= tag1;
     end
 
@@ -341,14 +344,26 @@ module l1_stage (
     // ----------------------------------------------------------------------
 
     // The base is added as 4b ahead of the shift, which equals adding it
-    // after the shift and saves one adder in the chain.
+    // after the shift, and the three rows meet in one level of 3:2
+    // compressors ahead of the carry-propagate add.
     function automatic logic [9:0] reconstruct(input logic signed [16:0] first,
                                                input logic signed [16:0] second,
+                                               input logic               subtract,
                                                input logic [9:0]         base_sample);
-        logic signed [18:0] total;
+        logic [18:0] a;
+        logic [18:0] b;
+        logic [18:0] c;
+        logic [18:0] sum_row;
+        logic [18:0] majority;
+        logic [18:0] total;
         logic signed [16:0] shifted;
-        total   = 19'(first) + 19'(second) + 19'({base_sample, 2'b00});
-        shifted = total[18:2];
+        a        = 19'(first);
+        b        = subtract ? ~19'(second) : 19'(second);
+        c        = {7'd0, base_sample, 2'b00};
+        sum_row  = a ^ b ^ c;
+        majority = (a & b) | (a & c) | (b & c);
+        total    = sum_row + {majority[17:0], subtract};
+        shifted  = $signed(total[18:2]);
         if (shifted < 0) begin
             return 10'd0;
         end else if (shifted > 17'sd1023) begin
@@ -371,11 +386,16 @@ module l1_stage (
     );
 
     always_ff @(posedge clk_stage10) begin
-        recon[0] <= reconstruct(inverse_sum_first, inverse_sum_second, late_base[9:0]);
-        recon[1] <= reconstruct(inverse_difference_first, inverse_difference_second, late_base[19:10]);
-        recon[2] <= reconstruct(inverse_sum_first, -inverse_sum_second, late_base[29:20]);
-        recon[3] <= reconstruct(inverse_difference_first, -inverse_difference_second, late_base[39:30]);
+        recon[0] <= reconstruct(inverse_sum_first, inverse_sum_second, 1'b0, late_base[9:0]);
+        recon[1] <= reconstruct(inverse_difference_first, inverse_difference_second, 1'b0, late_base[19:10]);
+        recon[2] <= reconstruct(inverse_sum_first, inverse_sum_second, 1'b1, late_base[29:20]);
+        recon[3] <= reconstruct(inverse_difference_first, inverse_difference_second, 1'b1, late_base[39:30]);
     end
+
+    assign upcoming_valid  = valid[9];
+    assign upcoming_parity = tag9.parity;
+    assign upcoming_row    = tag9.row;
+    assign upcoming_column = tag9.column;
 
     assign recon_valid  = valid[10];
     assign recon_parity = tag10.parity;

@@ -74,17 +74,37 @@ module plane_sequencer (
     // Beat decode
     // ----------------------------------------------------------------------
 
+    // The flags of the head beat are registered, and formed from the next
+    // counter values, to keep the decode off the path through the gate.
     logic [3:0] coded_rows;
+    logic [3:0] coded_rows_next;
     logic       first_beat;
     logic       last_beat;
     logic       completes_core;
+    logic       beat_bottom_next;
+    logic [3:0] block_row_next;
+    logic [3:0] block_column_next;
+    logic       context_update;
+    logic [3:0] next_coded_rows;
 
-    assign first_beat     = (block_row == 4'd0) & (block_column == 4'd0) & ~beat_bottom;
-    assign last_beat      = (block_row == 4'd8) & (block_column == 4'd8) & beat_bottom;
-    assign block_coded    = ~block_column[3] & (block_row < coded_rows);
-    assign block_l1_last  = block_coded & (block_row == coded_rows - 4'd1) & (block_column == 4'd7);
-    assign completes_core = beat_bottom & (block_row != 4'd0) & (block_column != 4'd0)
-                          & (block_row <= coded_rows);
+    assign coded_rows_next = context_update ? next_coded_rows : coded_rows;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            first_beat     <= 1'b1;
+            last_beat      <= 1'b0;
+            block_coded    <= 1'b1;
+            block_l1_last  <= 1'b0;
+            completes_core <= 1'b0;
+        end else begin
+            first_beat     <= (block_row_next == 4'd0) & (block_column_next == 4'd0) & ~beat_bottom_next;
+            last_beat      <= (block_row_next == 4'd8) & (block_column_next == 4'd8) & beat_bottom_next;
+            block_coded    <= ~block_column_next[3] & (block_row_next < coded_rows_next);
+            block_l1_last  <= (block_row_next == coded_rows_next - 4'd1) & (block_column_next == 4'd7);
+            completes_core <= beat_bottom_next & (block_row_next != 4'd0) & (block_column_next != 4'd0)
+                            & (block_row_next <= coded_rows_next);
+        end
+    end
 
     // ----------------------------------------------------------------------
     // Source gate
@@ -103,21 +123,32 @@ module plane_sequencer (
                 & (~last_beat | pending_ok);
 
     // Beat counters
+    always_comb begin
+        beat_bottom_next  = beat_bottom;
+        block_row_next    = block_row;
+        block_column_next = block_column;
+        if (take) begin
+            beat_bottom_next = ~beat_bottom;
+            if (beat_bottom) begin
+                if (block_column == 4'd8) begin
+                    block_column_next = 4'd0;
+                    block_row_next    = (block_row == 4'd8) ? 4'd0 : block_row + 4'd1;
+                end else begin
+                    block_column_next = block_column + 4'd1;
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             beat_bottom  <= 1'b0;
             block_row    <= 4'd0;
             block_column <= 4'd0;
-        end else if (take) begin
-            beat_bottom <= ~beat_bottom;
-            if (beat_bottom) begin
-                if (block_column == 4'd8) begin
-                    block_column <= 4'd0;
-                    block_row    <= (block_row == 4'd8) ? 4'd0 : block_row + 4'd1;
-                end else begin
-                    block_column <= block_column + 4'd1;
-                end
-            end
+        end else begin
+            beat_bottom  <= beat_bottom_next;
+            block_row    <= block_row_next;
+            block_column <= block_column_next;
         end
     end
 
@@ -131,6 +162,8 @@ module plane_sequencer (
     logic [2:0] tiles_pending_next;
     logic [9:0] temporal_credits;
     logic [9:0] temporal_credits_next;
+    logic [9:0] temporal_credits_added;
+    logic       temporal_enough;
     logic [1:0] skid_count;
     logic [1:0] skid_count_next;
     logic       tile_start;
@@ -142,8 +175,12 @@ module plane_sequencer (
 
     assign tile_slots_next       = tile_slots - 3'(tile_start) + 3'(tile_slot_release);
     assign tiles_pending_next    = tiles_pending + 3'(tile_start) - 3'(l2_tile_sent);
-    assign temporal_credits_next = temporal_credits + 10'(tin_beats_written)
-                                 - (consume_temporal ? 10'd2 : 10'd0);
+    // Both outcomes of the take are formed ahead of it
+    assign temporal_credits_added = temporal_credits + 10'(tin_beats_written);
+    assign temporal_credits_next  = consume_temporal ? temporal_credits_added - 10'd2
+                                                     : temporal_credits_added;
+    assign temporal_enough        = consume_temporal ? (temporal_credits_added >= 10'd4)
+                                                     : (temporal_credits_added >= 10'd2);
     assign skid_count_next       = skid_count + 2'(port_accept) - 2'(take);
 
     // The last beat is admitted at the port only when the gate will take it
@@ -152,7 +189,7 @@ module plane_sequencer (
     // needs nothing but the base block that beat 161 needs too.
     assign admit_last = (skid_count_next <= 2'd1)
                       & base_valid_next
-                      & ((temporal_credits_next >= 10'd2) | (coded_rows != 4'd8))
+                      & (temporal_enough | (coded_rows != 4'd8))
                       & (tiles_pending_next <= 3'd1);
 
     always_ff @(posedge clk) begin
@@ -172,7 +209,7 @@ module plane_sequencer (
             skid_count       <= skid_count_next;
             slot_ok          <= (tile_slots_next != 3'd0);
             pending_ok       <= (tiles_pending_next <= 3'd1);
-            temporal_ok      <= (temporal_credits_next >= 10'd2);
+            temporal_ok      <= temporal_enough;
             port_open        <= ~port_next_last | admit_last;
         end
     end
@@ -192,7 +229,6 @@ module plane_sequencer (
     logic        first_row;
     logic        last_column;
     logic        last_row;
-    logic        context_update;
 
     logic        force_refresh;
     logic [15:0] plane_l1_recip;
@@ -249,7 +285,6 @@ module plane_sequencer (
     // Tile flags, one cycle after the tile's first beat
     logic       next_last_column;
     logic       next_last_row;
-    logic [3:0] next_coded_rows;
 
     assign next_last_column = (column == width_tiles - 8'd1);
     assign next_last_row    = (rows_left <= 11'd8);

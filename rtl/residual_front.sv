@@ -257,6 +257,10 @@ module residual_front #(
     logic            lookahead_parity;
     logic [3:0]      lookahead_row;
     logic [3:0]      lookahead_column;
+    logic            upcoming_valid;
+    logic            upcoming_parity;
+    logic [3:0]      upcoming_row;
+    logic [3:0]      upcoming_column;
     logic            recon_valid;
     logic            recon_parity;
     logic [3:0]      recon_row;
@@ -286,6 +290,10 @@ module residual_front #(
         .lookahead_parity (lookahead_parity),
         .lookahead_row    (lookahead_row),
         .lookahead_column (lookahead_column),
+        .upcoming_valid   (upcoming_valid),
+        .upcoming_parity  (upcoming_parity),
+        .upcoming_row     (upcoming_row),
+        .upcoming_column  (upcoming_column),
         .recon_valid      (recon_valid),
         .recon_parity     (recon_parity),
         .recon_row        (recon_row),
@@ -331,7 +339,7 @@ module residual_front #(
         .above               (above)
     );
 
-    logic [5:0][5:0][9:0] window;
+    logic [5:0][85:0]     row_terms;
     logic                 block_valid;
     logic                 block_parity;
     logic                 block_first;
@@ -341,10 +349,11 @@ module residual_front #(
         .clk                  (clk),
         .reset                (reset_q),
         .scan_en              (scan_en),
+        .upcoming_valid       (upcoming_valid),
+        .upcoming_parity      (upcoming_parity),
+        .upcoming_row         (upcoming_row),
+        .upcoming_column      (upcoming_column),
         .recon_valid          (recon_valid),
-        .recon_parity         (recon_parity),
-        .recon_row            (recon_row),
-        .recon_column         (recon_column),
         .recon                (recon),
         .above                (above),
         .context_first_column (context_first_column),
@@ -352,7 +361,7 @@ module residual_front #(
         .context_first_row    (context_first_row),
         .context_last_row     (context_last_row),
         .context_coded_rows   (context_coded_rows),
-        .window               (window),
+        .row_terms            (row_terms),
         .block_valid          (block_valid),
         .block_parity         (block_parity),
         .block_first          (block_first),
@@ -363,7 +372,7 @@ module residual_front #(
         .clk                   (clk),
         .reset                 (reset_q),
         .scan_en               (scan_en),
-        .window                (window),
+        .row_terms             (row_terms),
         .block_valid           (block_valid),
         .block_parity          (block_parity),
         .block_first           (block_first),

@@ -170,11 +170,10 @@ module source_delay (
         end
     end
 
+    // Captured every cycle, and used only in the cycle after a read
     always_ff @(posedge clk) begin
-        if (read) begin
-            landing_bank  <= read_pointer[0];
-            landing_upper <= upper_ring[read_pointer];
-        end
+        landing_bank  <= read_pointer[0];
+        landing_upper <= upper_ring[read_pointer];
     end
 
     // ----------------------------------------------------------------------

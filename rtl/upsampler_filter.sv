@@ -8,8 +8,8 @@ module upsampler_filter (
     input  logic                  reset,
     input  logic                  scan_en,
 
-    // Window of one core block
-    input  logic [5:0][5:0][9:0]  window,
+    // Horizontal-pass terms of the six rows around one core block
+    input  logic [5:0][85:0]      row_terms,
     input  logic                  block_valid,
     input  logic                  block_parity,
     input  logic                  block_first,
@@ -37,41 +37,110 @@ module upsampler_filter (
 );
 
     // ----------------------------------------------------------------------
-    // Four-tap kernels
+    // Four-row carry-save sums
     // ----------------------------------------------------------------------
 
-    // Taps -1, 5, 13, -1 for an even output and -1, 13, 5, -1 for an odd
-    // one, with the products formed by shift and add.
-    function automatic logic signed [19:0] tap_even(input logic signed [19:0] a,
-                                                    input logic signed [19:0] b,
-                                                    input logic signed [19:0] c,
-                                                    input logic signed [19:0] d);
-        return (b <<< 2) + b + (c <<< 3) + (c <<< 2) + c - a - d;
+    // Two levels of 3:2 compressors ahead of one carry-propagate add. The
+    // free low bit of each carry row takes one of two carry inputs.
+    function automatic logic [15:0] sum_16(input logic [15:0] a,
+                                           input logic [15:0] b,
+                                           input logic [15:0] c,
+                                           input logic [15:0] d,
+                                           input logic        carry_first,
+                                           input logic        carry_second);
+        logic [15:0] sum_first;
+        logic [15:0] majority_first;
+        logic [15:0] carry_row_first;
+        logic [15:0] sum_second;
+        logic [15:0] majority_second;
+        logic [15:0] carry_row_second;
+        sum_first        = a ^ b ^ c;
+        majority_first   = (a & b) | (a & c) | (b & c);
+        carry_row_first  = {majority_first[14:0], carry_first};
+        sum_second       = sum_first ^ carry_row_first ^ d;
+        majority_second  = (sum_first & carry_row_first) | (sum_first & d) | (carry_row_first & d);
+        carry_row_second = {majority_second[14:0], carry_second};
+        return sum_second + carry_row_second;
     endfunction
 
-    function automatic logic signed [19:0] tap_odd(input logic signed [19:0] a,
-                                                   input logic signed [19:0] b,
-                                                   input logic signed [19:0] c,
-                                                   input logic signed [19:0] d);
-        return (b <<< 3) + (b <<< 2) + b + (c <<< 2) + c - a - d;
+    function automatic logic [20:0] sum_21(input logic [20:0] a,
+                                           input logic [20:0] b,
+                                           input logic [20:0] c,
+                                           input logic [20:0] d,
+                                           input logic        carry_first,
+                                           input logic        carry_second);
+        logic [20:0] sum_first;
+        logic [20:0] majority_first;
+        logic [20:0] carry_row_first;
+        logic [20:0] sum_second;
+        logic [20:0] majority_second;
+        logic [20:0] carry_row_second;
+        sum_first        = a ^ b ^ c;
+        majority_first   = (a & b) | (a & c) | (b & c);
+        carry_row_first  = {majority_first[19:0], carry_first};
+        sum_second       = sum_first ^ carry_row_first ^ d;
+        majority_second  = (sum_first & carry_row_first) | (sum_first & d) | (carry_row_first & d);
+        carry_row_second = {majority_second[19:0], carry_second};
+        return sum_second + carry_row_second;
+    endfunction
+
+    function automatic logic [13:0] sum_14(input logic [13:0] a,
+                                           input logic [13:0] b,
+                                           input logic [13:0] c,
+                                           input logic [13:0] d,
+                                           input logic        carry_first,
+                                           input logic        carry_second);
+        logic [13:0] sum_first;
+        logic [13:0] majority_first;
+        logic [13:0] carry_row_first;
+        logic [13:0] sum_second;
+        logic [13:0] majority_second;
+        logic [13:0] carry_row_second;
+        sum_first        = a ^ b ^ c;
+        majority_first   = (a & b) | (a & c) | (b & c);
+        carry_row_first  = {majority_first[12:0], carry_first};
+        sum_second       = sum_first ^ carry_row_first ^ d;
+        majority_second  = (sum_first & carry_row_first) | (sum_first & d) | (carry_row_first & d);
+        carry_row_second = {majority_second[12:0], carry_second};
+        return sum_second + carry_row_second;
+    endfunction
+
+    // Taps -1, 5, 13, -1 as 8 c + 5 (pair) - (outer pair)
+    function automatic logic signed [15:0] horizontal_tap(input logic [9:0]  center,
+                                                          input logic [10:0] pair,
+                                                          input logic [10:0] outer);
+        return sum_16({3'd0, center, 3'd0},
+                      {3'd0, pair, 2'd0},
+                      {5'd0, pair},
+                      ~{5'd0, outer},
+                      1'b1,
+                      1'b0);
+    endfunction
+
+    // Same taps on signed terms, with the rounding offset already in outer
+    function automatic logic signed [11:0] vertical_tap(input logic signed [15:0] center,
+                                                        input logic signed [16:0] pair,
+                                                        input logic signed [16:0] outer);
+        logic [20:0] total;
+        total = sum_21(21'(center) <<< 3,
+                       21'(pair) <<< 2,
+                       21'(pair),
+                       ~21'(outer),
+                       1'b1,
+                       1'b0);
+        return 12'($signed(total) >>> 8);
     endfunction
 
     // ----------------------------------------------------------------------
     // Beat sequence, top half then bottom half
     // ----------------------------------------------------------------------
 
-    logic beat_valid;
     logic second;
     logic held_parity;
     logic held_last;
-    logic beat_parity;
-    logic beat_first;
-    logic beat_last;
+    logic beat_valid;
 
-    assign beat_valid  = block_valid | second;
-    assign beat_parity = second ? held_parity : block_parity;
-    assign beat_first  = ~second & block_first;
-    assign beat_last   = second & held_last;
+    assign beat_valid = block_valid | second;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -92,14 +161,33 @@ module upsampler_filter (
     // Stage 1: horizontal pass over five rows
     // ----------------------------------------------------------------------
 
-    logic [4:0][5:0][9:0]  rows;
+    logic [4:0][85:0]      rows;
     logic                  clk_horizontal;
     logic signed [15:0]    horizontal [5][4];
+    logic signed [15:0]    horizontal_next [5][4];
     logic [1:0][9:0]       center_1;
     logic [2:0]            tag_1;
     logic                  valid_1;
 
-    assign rows = second ? window[5:1] : window[4:0];
+    assign rows = second ? row_terms[5:1] : row_terms[4:0];
+
+    for (genvar r = 0; r < 5; r++) begin : g_horizontal
+        logic [10:0] pair_12;
+        logic [10:0] pair_23;
+        logic [10:0] pair_34;
+        logic [10:0] outer_03;
+        logic [10:0] outer_14;
+        logic [10:0] outer_25;
+        logic [9:0]  column_2;
+        logic [9:0]  column_3;
+
+        assign {column_3, column_2, outer_25, outer_14, outer_03, pair_34, pair_23, pair_12} = rows[r];
+
+        assign horizontal_next[r][0] = horizontal_tap(column_2, pair_12, outer_03);
+        assign horizontal_next[r][1] = horizontal_tap(column_2, pair_23, outer_14);
+        assign horizontal_next[r][2] = horizontal_tap(column_3, pair_23, outer_14);
+        assign horizontal_next[r][3] = horizontal_tap(column_3, pair_34, outer_25);
+    end
 
     clock_gate u_gate_horizontal (
         .clk         (clk),
@@ -108,75 +196,98 @@ module upsampler_filter (
         .gated_clk   (clk_horizontal)
     );
 
-    logic signed [15:0]    horizontal_next [5][4];
-
-    for (genvar r = 0; r < 5; r++) begin : g_horizontal
-        assign horizontal_next[r][0] = 16'(tap_even(20'(rows[r][0]), 20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3])));
-        assign horizontal_next[r][1] = 16'(tap_odd(20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4])));
-        assign horizontal_next[r][2] = 16'(tap_even(20'(rows[r][1]), 20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4])));
-        assign horizontal_next[r][3] = 16'(tap_odd(20'(rows[r][2]), 20'(rows[r][3]), 20'(rows[r][4]), 20'(rows[r][5])));
-    end
-
     always_ff @(posedge clk_horizontal) begin
         for (int r = 0; r < 5; r++) begin
             for (int x = 0; x < 4; x++) begin
                 horizontal[r][x] <= horizontal_next[r][x];
             end
         end
-        center_1   <= rows[2][3:2];
-        tag_1    <= {beat_parity, beat_first, beat_last};
+        center_1 <= rows[2][85:66];
+        tag_1    <= second ? {held_parity, 1'b0, held_last} : {block_parity, block_first, 1'b0};
     end
 
     // ----------------------------------------------------------------------
-    // Stage 2: vertical pass and rounding
+    // Stage 2: vertical pair sums
     // ----------------------------------------------------------------------
 
-    logic                  clk_vertical;
-    logic signed [11:0]    up [2][4];
+    // The rounding offset of 128 rides in the outer pairs
+    logic                  clk_pairs;
+    logic signed [15:0]    middle [4];
+    logic signed [16:0]    pair_upper [4];
+    logic signed [16:0]    pair_lower [4];
+    logic signed [16:0]    outer_even [4];
+    logic signed [16:0]    outer_odd [4];
     logic [1:0][9:0]       center_2;
     logic [2:0]            tag_2;
     logic                  valid_2;
 
-    clock_gate u_gate_vertical (
+    clock_gate u_gate_pairs (
         .clk         (clk),
         .enable      (valid_1),
         .test_enable (scan_en),
-        .gated_clk   (clk_vertical)
+        .gated_clk   (clk_pairs)
     );
 
-    always_ff @(posedge clk_vertical) begin
+    always_ff @(posedge clk_pairs) begin
         for (int x = 0; x < 4; x++) begin
-            up[0][x] <= 12'((tap_even(20'(horizontal[0][x]), 20'(horizontal[1][x]),
-                                      20'(horizontal[2][x]), 20'(horizontal[3][x])) + 20'sd128) >>> 8);
-            up[1][x] <= 12'((tap_odd(20'(horizontal[1][x]), 20'(horizontal[2][x]),
-                                     20'(horizontal[3][x]), 20'(horizontal[4][x])) + 20'sd128) >>> 8);
+            middle[x]     <= horizontal[2][x];
+            pair_upper[x] <= 17'(horizontal[1][x]) + 17'(horizontal[2][x]);
+            pair_lower[x] <= 17'(horizontal[2][x]) + 17'(horizontal[3][x]);
+            outer_even[x] <= 17'(horizontal[0][x]) + 17'(horizontal[3][x]) - 17'sd128;
+            outer_odd[x]  <= 17'(horizontal[1][x]) + 17'(horizontal[4][x]) - 17'sd128;
         end
         center_2 <= center_1;
         tag_2    <= tag_1;
     end
 
     // ----------------------------------------------------------------------
-    // Stage 3: mean of each 2x2 group and the center added
+    // Stage 3: vertical pass and rounding
+    // ----------------------------------------------------------------------
+
+    logic                  clk_vertical;
+    logic signed [11:0]    up [2][4];
+    logic [1:0][9:0]       center_3;
+    logic [2:0]            tag_3;
+    logic                  valid_3;
+
+    clock_gate u_gate_vertical (
+        .clk         (clk),
+        .enable      (valid_2),
+        .test_enable (scan_en),
+        .gated_clk   (clk_vertical)
+    );
+
+    always_ff @(posedge clk_vertical) begin
+        for (int x = 0; x < 4; x++) begin
+            up[0][x] <= vertical_tap(middle[x], pair_upper[x], outer_even[x]);
+            up[1][x] <= vertical_tap(middle[x], pair_lower[x], outer_odd[x]);
+        end
+        center_3 <= center_2;
+        tag_3    <= tag_2;
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage 4: mean of each 2x2 group and the center added
     // ----------------------------------------------------------------------
 
     function automatic logic signed [11:0] group_mean(input logic signed [11:0] a,
                                                       input logic signed [11:0] b,
                                                       input logic signed [11:0] c,
                                                       input logic signed [11:0] d);
-        logic signed [13:0] total;
-        total = 14'(a) + 14'(b) + 14'(c) + 14'(d) + 14'sd2;
-        return 12'(total >>> 2);
+        logic [13:0] total;
+        total = sum_14(14'(a), 14'(b), 14'(c), 14'(d), 1'b1, 1'b1);
+        return 12'($signed(total) >>> 2);
     endfunction
 
     logic                  clk_average;
     logic signed [11:0]    mean [2];
     logic signed [12:0]    lifted [2][4];
-    logic [2:0]            tag_3;
-    logic                  valid_3;
+    logic [2:0]            tag_4;
+    logic                  valid_4;
 
     clock_gate u_gate_average (
         .clk         (clk),
-        .enable      (valid_2),
+        .enable      (valid_3),
         .test_enable (scan_en),
         .gated_clk   (clk_average)
     );
@@ -187,22 +298,15 @@ module upsampler_filter (
         end
         for (int q = 0; q < 2; q++) begin
             for (int x = 0; x < 4; x++) begin
-                lifted[q][x] <= 13'(up[q][x]) + 13'($signed({1'b0, center_2[x/2]}));
+                lifted[q][x] <= 13'(up[q][x]) + 13'($signed({1'b0, center_3[x/2]}));
             end
         end
-        tag_3 <= tag_2;
+        tag_4 <= tag_3;
     end
 
     // ----------------------------------------------------------------------
-    // Stage 4: correction, clamp and the L-2 input beat
+    // Stage 5: correction, clamp and the L-2 input beat
     // ----------------------------------------------------------------------
-
-    logic       clk_output;
-    logic       beat_parity_3;
-    logic [79:0] prediction;
-
-    assign beat_parity_3 = tag_3[2];
-    assign source_pop    = valid_3;
 
     function automatic logic [9:0] correct(input logic signed [12:0] value,
                                            input logic signed [11:0] average);
@@ -217,6 +321,13 @@ module upsampler_filter (
         end
     endfunction
 
+    logic        clk_output;
+    logic        beat_parity;
+    logic [79:0] prediction;
+
+    assign beat_parity = tag_4[2];
+    assign source_pop  = valid_4;
+
     always_comb begin
         for (int q = 0; q < 2; q++) begin
             for (int x = 0; x < 4; x++) begin
@@ -227,7 +338,7 @@ module upsampler_filter (
 
     clock_gate u_gate_output (
         .clk         (clk),
-        .enable      (valid_3),
+        .enable      (valid_4),
         .test_enable (scan_en),
         .gated_clk   (clk_output)
     );
@@ -235,10 +346,10 @@ module upsampler_filter (
     always_ff @(posedge clk_output) begin
         l2in_pred   <= prediction;
         l2in_source <= source_data;
-        l2in_force  <= context_force_refresh[beat_parity_3];
-        l2in_recip  <= context_l2_recip[beat_parity_3];
-        l2in_round  <= context_l2_round[beat_parity_3];
-        l2in_step   <= context_l2_step[beat_parity_3];
+        l2in_force  <= context_force_refresh[beat_parity];
+        l2in_recip  <= context_l2_recip[beat_parity];
+        l2in_round  <= context_l2_round[beat_parity];
+        l2in_step   <= context_l2_step[beat_parity];
     end
 
     // Valid chain
@@ -247,6 +358,7 @@ module upsampler_filter (
             valid_1    <= 1'b0;
             valid_2    <= 1'b0;
             valid_3    <= 1'b0;
+            valid_4    <= 1'b0;
             l2in_valid <= 1'b0;
             l2in_first <= 1'b0;
             l2in_last  <= 1'b0;
@@ -254,9 +366,10 @@ module upsampler_filter (
             valid_1    <= beat_valid;
             valid_2    <= valid_1;
             valid_3    <= valid_2;
-            l2in_valid <= valid_3;
-            l2in_first <= valid_3 & tag_3[1];
-            l2in_last  <= valid_3 & tag_3[0];
+            valid_4    <= valid_3;
+            l2in_valid <= valid_4;
+            l2in_first <= valid_4 & tag_4[1];
+            l2in_last  <= valid_4 & tag_4[0];
         end
     end
 
