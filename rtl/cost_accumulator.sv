@@ -1,6 +1,6 @@
 // ==========================================================================
 // cost_accumulator.sv
-// Per-tile intra and temporal cost sums
+// Per-tile difference of temporal and intra cost
 // ==========================================================================
 
 module cost_accumulator (
@@ -8,20 +8,21 @@ module cost_accumulator (
     input  logic          reset,
     input  logic          scan_en,
 
-    // Magnitudes of one beat
+    // Candidates of one beat
     input  logic          beat_valid,
     input  logic          beat_first,
     input  logic          beat_last,
     input  logic          beat_parity,
-    input  logic [95:0]   intra_magnitude,
-    input  logic [119:0]  temporal_magnitude,
+    input  logic [255:0]  candidate_word,
 
-    // Tile costs, valid for one cycle
+    // Temporal cost minus intra cost of a tile, valid for one cycle
     output logic          costs_valid,
     output logic          costs_parity,
-    output logic [24:0]   intra_cost,
-    output logic [24:0]   temporal_cost
+    output logic [25:0]   cost_difference
 );
+
+    localparam int WIDTH = 26;
+    localparam int ROWS  = 17;
 
     logic valid_1_q;
     logic sum_clk;
@@ -34,14 +35,56 @@ module cost_accumulator (
     );
 
     // --------------------------------------------------------------------
-    // Stage 1: two levels of the adder tree
+    // Stage 1: sixteen magnitudes reduced to two rows
     // --------------------------------------------------------------------
 
-    logic        first_1_q;
-    logic        last_1_q;
-    logic        parity_1_q;
-    logic [13:0] intra_partial_q [2];
-    logic [16:0] temporal_partial_q [2];
+    // |K| is taken as K ^ s plus s, and -|C| as C ^ ~r plus ~r, where s and
+    // r are the signs. The sixteen single-bit terms are counted into the
+    // last row, so that no carry chain sits ahead of the tree.
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [7:0]                 temporal_sign;
+    logic [7:0]                 intra_positive;
+    logic [4:0]                 correction;
+
+    for (genvar n = 0; n < 8; n++) begin : g_row
+        logic signed [15:0] intra;
+        logic signed [15:0] temporal;
+
+        assign intra             = candidate_word[16*n +: 16];
+        assign temporal          = candidate_word[128 + 16*n +: 16];
+        assign temporal_sign[n]  = temporal[15];
+        assign intra_positive[n] = ~intra[15];
+
+        assign rows[n]     = WIDTH'(temporal ^ {16{temporal[15]}});
+        assign rows[8 + n] = WIDTH'($signed(intra ^ {16{~intra[15]}}));
+    end
+
+    always_comb begin
+        correction = '0;
+        for (int n = 0; n < 8; n++) begin
+            correction = correction + 5'(temporal_sign[n]) + 5'(intra_positive[n]);
+        end
+    end
+
+    assign rows[16] = WIDTH'(correction);
+
+    logic [WIDTH-1:0] sum_row;
+    logic [WIDTH-1:0] carry_row;
+
+    carry_save_tree #(
+        .WIDTH (WIDTH),
+        .ROWS  (ROWS)
+    ) u_tree (
+        .rows      (rows),
+        .sum_row   (sum_row),
+        .carry_row (carry_row)
+    );
+
+    logic             first_1_q;
+    logic             last_1_q;
+    logic             parity_1_q;
+    logic [WIDTH-1:0] sum_1_q;
+    logic [WIDTH-1:0] carry_1_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -51,49 +94,44 @@ module cost_accumulator (
         end
     end
 
-    for (genvar h = 0; h < 2; h++) begin : g_quarter
-        logic [12:0] intra_low;
-        logic [12:0] intra_high;
-        logic [15:0] temporal_low;
-        logic [15:0] temporal_high;
-
-        assign intra_low     = 13'(intra_magnitude[48*h +: 12]) + 13'(intra_magnitude[48*h + 12 +: 12]);
-        assign intra_high    = 13'(intra_magnitude[48*h + 24 +: 12]) + 13'(intra_magnitude[48*h + 36 +: 12]);
-        assign temporal_low  = 16'(temporal_magnitude[60*h +: 15]) + 16'(temporal_magnitude[60*h + 15 +: 15]);
-        assign temporal_high = 16'(temporal_magnitude[60*h + 30 +: 15]) + 16'(temporal_magnitude[60*h + 45 +: 15]);
-
-        always_ff @(posedge sum_clk) begin
-            intra_partial_q[h]    <= 14'(intra_low) + 14'(intra_high);
-            temporal_partial_q[h] <= 17'(temporal_low) + 17'(temporal_high);
-        end
-    end
-
     always_ff @(posedge sum_clk) begin
         first_1_q  <= beat_first;
         last_1_q   <= beat_last;
         parity_1_q <= beat_parity;
+        sum_1_q    <= sum_row;
+        carry_1_q  <= carry_row;
     end
 
     // --------------------------------------------------------------------
-    // Stage 2: last level and accumulation
+    // Stage 2: accumulation
     // --------------------------------------------------------------------
 
-    logic [24:0] intra_base;
-    logic [24:0] temporal_base;
+    // The tile total stays within 26 bits, so the sum is taken modulo 2^26
+    logic [2:0][WIDTH-1:0] accumulate_rows;
+    logic [WIDTH-1:0]      accumulate_sum;
+    logic [WIDTH-1:0]      accumulate_carry;
 
-    assign intra_base    = first_1_q ? '0 : intra_cost;
-    assign temporal_base = first_1_q ? '0 : temporal_cost;
+    assign accumulate_rows[0] = first_1_q ? '0 : cost_difference;
+    assign accumulate_rows[1] = sum_1_q;
+    assign accumulate_rows[2] = carry_1_q;
+
+    carry_save_tree #(
+        .WIDTH (WIDTH),
+        .ROWS  (3)
+    ) u_accumulate (
+        .rows      (accumulate_rows),
+        .sum_row   (accumulate_sum),
+        .carry_row (accumulate_carry)
+    );
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            intra_cost    <= '0;
-            temporal_cost <= '0;
-            costs_valid   <= 1'b0;
-            costs_parity  <= 1'b0;
+            cost_difference <= '0;
+            costs_valid     <= 1'b0;
+            costs_parity    <= 1'b0;
         end else begin
             if (valid_1_q) begin
-                intra_cost    <= intra_base + 25'(intra_partial_q[0]) + 25'(intra_partial_q[1]);
-                temporal_cost <= temporal_base + 25'(temporal_partial_q[0]) + 25'(temporal_partial_q[1]);
+                cost_difference <= accumulate_sum + accumulate_carry;
             end
             costs_valid  <= valid_1_q & last_1_q;
             costs_parity <= parity_1_q;

@@ -52,16 +52,24 @@ module dequantizer (
         .carry_row (carry_row)
     );
 
+    // A zero step is the only way to a zero product of a negative level,
+    // where the product less one is -1 and must give 0
+    logic zero_step;
+
+    assign zero_step = step == 16'd0;
+
     // Stage 1 registers
     logic [WIDTH-1:0] sum_q;
     logic [WIDTH-1:0] carry_q;
     logic             sign_q;
+    logic             below_zero_q;
 
     always_ff @(posedge clk) begin
         if (enable) begin
-            sum_q   <= sum_row;
-            carry_q <= carry_row;
-            sign_q  <= sign;
+            sum_q        <= sum_row;
+            carry_q      <= carry_row;
+            sign_q       <= sign;
+            below_zero_q <= sign & zero_step;
         end
     end
 
@@ -69,24 +77,45 @@ module dequantizer (
     // Stage 2: final add, saturation and sign
     // --------------------------------------------------------------------
 
-    logic [WIDTH-1:0] product;
-    logic             below_zero;
-    logic             over;
-    logic             saturate;
-    logic [15:0]      limit;
-    logic [15:0]      magnitude;
+    // Only the low 15 bits are added. Whether bits 30:15 of the product are
+    // zero is found without carry propagation, for both carries into bit 15,
+    // because a + b + c is zero exactly when a[i] ^ b[i] equals the carry
+    // a[i-1] | b[i-1] (c at bit 0) in every bit.
+    logic [15:0] low_sum;
+    logic        low_carry;
+    logic [15:0] high_sum_bits;
+    logic [15:0] high_carry_bits;
+    logic [15:0] high_propagate;
+    logic [15:0] high_generate;
+    logic        high_zero_with_carry;
+    logic        high_zero_without_carry;
+    logic        low_all_ones;
+    logic        over;
+    logic        saturate;
+    logic [15:0] limit;
+    logic [15:0] magnitude;
 
-    // A zero product less one shows as -1, which inverts to 0
-    assign product    = sum_q + carry_q;
-    assign below_zero = product[31];
-    assign over       = (|product[30:15]) | (sign_q & (&product[14:0]));
-    assign saturate   = over & ~below_zero;
-    assign limit      = {15'h3FFF, ~sign_q};
-    assign magnitude  = saturate ? limit : product[15:0];
+    assign low_sum   = {1'b0, sum_q[14:0]} + {1'b0, carry_q[14:0]};
+    assign low_carry = low_sum[15];
+
+    assign high_sum_bits   = sum_q[30:15];
+    assign high_carry_bits = carry_q[30:15];
+    assign high_propagate  = high_sum_bits ^ high_carry_bits;
+    assign high_generate   = {high_sum_bits[14:0] | high_carry_bits[14:0], 1'b0};
+
+    assign high_zero_without_carry = high_propagate == high_generate;
+    assign high_zero_with_carry    = high_propagate == {high_generate[15:1], 1'b1};
+
+    // A negative level saturates one early, at 32766 in the product less one
+    assign low_all_ones = &low_sum[14:0];
+    assign over         = low_carry ? ~high_zero_with_carry : ~high_zero_without_carry;
+    assign saturate     = over | (sign_q & low_all_ones);
+    assign limit        = {15'h3FFF, ~sign_q};
+    assign magnitude    = saturate ? limit : {1'b0, low_sum[14:0]};
 
     always_ff @(posedge clk) begin
         if (enable) begin
-            value <= magnitude ^ {16{sign_q}};
+            value <= below_zero_q ? 16'd0 : magnitude ^ {16{sign_q}};
         end
     end
 

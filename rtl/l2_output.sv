@@ -19,8 +19,7 @@ module l2_output (
     // Tile costs
     input  logic          costs_valid,
     input  logic          costs_parity,
-    input  logic [24:0]   intra_cost,
-    input  logic [24:0]   temporal_cost,
+    input  logic [25:0]   cost_difference,
 
     // Candidate words in the macros
     input  logic          written,
@@ -42,7 +41,7 @@ module l2_output (
     output logic          level_refresh,
     output logic [15:0]   level_step,
     output logic [127:0]  level_data,
-    output logic [127:0]  level_previous,
+    output logic [119:0]  level_previous,
 
     // L-2 coefficient link
     output logic [127:0]  l2_data,
@@ -56,7 +55,7 @@ module l2_output (
     output logic          tile_done_refresh
 );
 
-    localparam int DEPTH = 8;
+    localparam int DEPTH = 6;
 
     // --------------------------------------------------------------------
     // Tile slots
@@ -82,6 +81,10 @@ module l2_output (
     end
 
     // Decision, a tie keeps the temporal candidate
+    logic temporal_costlier;
+
+    assign temporal_costlier = ~cost_difference[25] & (cost_difference != '0);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             slot_force_q    <= '0;
@@ -96,7 +99,7 @@ module l2_output (
             end
 
             if (costs_valid) begin
-                slot_refresh_q[costs_parity] <= slot_force_q[costs_parity] | (intra_cost < temporal_cost);
+                slot_refresh_q[costs_parity] <= slot_force_q[costs_parity] | temporal_costlier;
                 slot_decided_q[costs_parity] <= 1'b1;
             end
 
@@ -255,13 +258,17 @@ module l2_output (
         end
     end
 
-    // Chosen candidate and previous temporal value T = C - K
+    // Chosen candidate, previous temporal value T = C - K in 15 bits, and
+    // the tile's quantizer settings held in flops ahead of the multipliers
     logic         select_parity_q;
     logic [6:0]   select_index_q;
     logic         select_last_q;
     logic         select_refresh_q;
+    logic [15:0]  select_recip_q;
+    logic [15:0]  select_round_q;
+    logic [15:0]  select_step_q;
     logic [127:0] chosen_q;
-    logic [127:0] previous_select_q;
+    logic [119:0] previous_select_q;
     logic         refresh;
 
     assign refresh = slot_refresh_q[read_register_parity_q];
@@ -279,9 +286,12 @@ module l2_output (
         select_index_q   <= read_register_index_q;
         select_last_q    <= read_register_last_q;
         select_refresh_q <= refresh;
+        select_recip_q   <= slot_recip_q[read_register_parity_q];
+        select_round_q   <= slot_round_q[read_register_parity_q];
+        select_step_q    <= slot_step_q[read_register_parity_q];
         chosen_q         <= refresh ? read_register_q[127:0] : read_register_q[255:128];
         for (int n = 0; n < 8; n++) begin
-            previous_select_q[16*n +: 16] <= read_register_q[16*n +: 16] - read_register_q[128 + 16*n +: 16];
+            previous_select_q[15*n +: 15] <= 15'(read_register_q[16*n +: 16] - read_register_q[128 + 16*n +: 16]);
         end
     end
 
@@ -293,21 +303,17 @@ module l2_output (
     logic [6:0]   quantize_index_q;
     logic         quantize_last_q;
     logic         quantize_refresh_q;
-    logic [127:0] previous_quantize_q;
+    logic [15:0]  quantize_step_q;
+    logic [119:0] previous_quantize_q;
     logic [127:0] level;
-    logic [15:0]  recip;
-    logic [15:0]  round;
-
-    assign recip = slot_recip_q[select_parity_q];
-    assign round = slot_round_q[select_parity_q];
 
     for (genvar n = 0; n < 8; n++) begin : g_quantizer
         dz_quantizer u_quantizer (
             .clk    (engine_clk),
             .enable (1'b1),
             .value  (chosen_q[16*n +: 16]),
-            .recip  (recip),
-            .round  (round),
+            .recip  (select_recip_q),
+            .round  (select_round_q),
             .level  (level[16*n +: 16])
         );
     end
@@ -327,16 +333,17 @@ module l2_output (
         quantize_index_q    <= select_index_q;
         quantize_last_q     <= select_last_q;
         quantize_refresh_q  <= select_refresh_q;
+        quantize_step_q     <= select_step_q;
         previous_quantize_q <= previous_select_q;
         level_parity        <= quantize_parity_q;
         level_index         <= quantize_index_q;
         level_last          <= quantize_last_q;
         level_refresh       <= quantize_refresh_q;
+        level_step          <= quantize_step_q;
         level_previous      <= previous_quantize_q;
     end
 
     assign level_data = level;
-    assign level_step = slot_step_q[level_parity];
 
     // --------------------------------------------------------------------
     // Output buffer and link
@@ -347,6 +354,8 @@ module l2_output (
     logic [129:0] buffer_q [DEPTH];
     logic [2:0]   buffer_write_q;
     logic [2:0]   buffer_read_q;
+    logic [2:0]   buffer_write_next;
+    logic [2:0]   buffer_read_next;
     logic [3:0]   buffer_count_q;
     logic         buffer_empty;
     logic         buffer_push;
@@ -365,6 +374,9 @@ module l2_output (
     assign buffer_pop    = ~buffer_empty & skid_in_ready;
     assign buffer_push   = level_valid & ~(buffer_empty & skid_in_ready);
 
+    assign buffer_write_next = (buffer_write_q == 3'(DEPTH - 1)) ? 3'd0 : buffer_write_q + 3'd1;
+    assign buffer_read_next  = (buffer_read_q == 3'(DEPTH - 1)) ? 3'd0 : buffer_read_q + 3'd1;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             buffer_write_q <= '0;
@@ -372,10 +384,10 @@ module l2_output (
             buffer_count_q <= '0;
         end else begin
             if (buffer_push) begin
-                buffer_write_q <= buffer_write_q + 3'd1;
+                buffer_write_q <= buffer_write_next;
             end
             if (buffer_pop) begin
-                buffer_read_q <= buffer_read_q + 3'd1;
+                buffer_read_q <= buffer_read_next;
             end
             buffer_count_q <= buffer_count_q + 4'(buffer_push) - 4'(buffer_pop);
         end

@@ -31,15 +31,13 @@ module l2_stage (
     output logic [15:0]   tile_round,
     output logic [15:0]   tile_step,
 
-    // Candidates and magnitudes
+    // Candidates
     output logic          candidate_valid,
     output logic          candidate_first,
     output logic          candidate_last,
     output logic          candidate_parity,
     output logic [6:0]    candidate_index,
-    output logic [255:0]  candidate_word,
-    output logic [95:0]   intra_magnitude,
-    output logic [119:0]  temporal_magnitude
+    output logic [255:0]  candidate_word
 );
 
     // Datapath clock, running while a beat is in flight
@@ -191,7 +189,7 @@ module l2_stage (
     end
 
     // --------------------------------------------------------------------
-    // Stage 4: temporal subtraction and magnitudes
+    // Stage 4: temporal subtraction
     // --------------------------------------------------------------------
 
     assign temporal_take = valid_3_q;
@@ -202,8 +200,6 @@ module l2_stage (
     logic         parity_4_q;
     logic [6:0]   index_4_q;
     logic [255:0] word_4_q;
-    logic [95:0]  intra_magnitude_4_q;
-    logic [119:0] temporal_magnitude_4_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -216,20 +212,13 @@ module l2_stage (
     for (genvar n = 0; n < 8; n++) begin : g_lane
         logic signed [15:0] intra;
         logic signed [15:0] temporal;
-        logic signed [15:0] difference;
-        logic signed [15:0] negated;
 
-        // Both signs of the difference are formed, so one add and a select
-        assign intra      = 16'(intra_3_q[n]);
-        assign temporal   = temporal_beat[16*n +: 16];
-        assign difference = intra - temporal;
-        assign negated    = temporal - intra;
+        assign intra    = 16'(intra_3_q[n]);
+        assign temporal = temporal_beat[16*n +: 16];
 
         always_ff @(posedge datapath_clk) begin
-            word_4_q[16*n +: 16]              <= intra;
-            word_4_q[128 + 16*n +: 16]        <= difference;
-            intra_magnitude_4_q[12*n +: 12]   <= intra_3_q[n][12] ? 12'(-intra_3_q[n]) : 12'(intra_3_q[n]);
-            temporal_magnitude_4_q[15*n +: 15] <= difference[15] ? 15'(negated) : 15'(difference);
+            word_4_q[16*n +: 16]       <= intra;
+            word_4_q[128 + 16*n +: 16] <= intra - temporal;
         end
     end
 
@@ -240,13 +229,11 @@ module l2_stage (
         index_4_q  <= index_3_q;
     end
 
-    assign candidate_valid    = valid_4_q;
-    assign candidate_first    = first_4_q;
-    assign candidate_last     = last_4_q;
-    assign candidate_parity   = parity_4_q;
-    assign candidate_index    = index_4_q;
-    assign candidate_word     = word_4_q;
-    assign intra_magnitude    = intra_magnitude_4_q;
-    assign temporal_magnitude = temporal_magnitude_4_q;
+    assign candidate_valid  = valid_4_q;
+    assign candidate_first  = first_4_q;
+    assign candidate_last   = last_4_q;
+    assign candidate_parity = parity_4_q;
+    assign candidate_index  = index_4_q;
+    assign candidate_word   = word_4_q;
 
 endmodule

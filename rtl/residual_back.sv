@@ -91,8 +91,6 @@ module residual_back #(
     logic         candidate_parity;
     logic [6:0]   candidate_index;
     logic [255:0] candidate_word;
-    logic [95:0]  intra_magnitude;
-    logic [119:0] temporal_magnitude;
 
     l2_stage u_l2_stage (
         .clk                (clk),
@@ -120,30 +118,25 @@ module residual_back #(
         .candidate_last     (candidate_last),
         .candidate_parity   (candidate_parity),
         .candidate_index    (candidate_index),
-        .candidate_word     (candidate_word),
-        .intra_magnitude    (intra_magnitude),
-        .temporal_magnitude (temporal_magnitude)
+        .candidate_word     (candidate_word)
     );
 
     logic         costs_valid;
     logic         costs_parity;
-    logic [24:0]  intra_cost;
-    logic [24:0]  temporal_cost;
+    logic [25:0]  cost_difference;
 
     cost_accumulator u_costs (
-        .clk                (clk),
-        .reset              (reset_q),
-        .scan_en            (scan_en),
-        .beat_valid         (candidate_valid),
-        .beat_first         (candidate_first),
-        .beat_last          (candidate_last),
-        .beat_parity        (candidate_parity),
-        .intra_magnitude    (intra_magnitude),
-        .temporal_magnitude (temporal_magnitude),
-        .costs_valid        (costs_valid),
-        .costs_parity       (costs_parity),
-        .intra_cost         (intra_cost),
-        .temporal_cost      (temporal_cost)
+        .clk             (clk),
+        .reset           (reset_q),
+        .scan_en         (scan_en),
+        .beat_valid      (candidate_valid),
+        .beat_first      (candidate_first),
+        .beat_last       (candidate_last),
+        .beat_parity     (candidate_parity),
+        .candidate_word  (candidate_word),
+        .costs_valid     (costs_valid),
+        .costs_parity    (costs_parity),
+        .cost_difference (cost_difference)
     );
 
     // --------------------------------------------------------------------
@@ -188,7 +181,7 @@ module residual_back #(
     logic         level_refresh;
     logic [15:0]  level_step;
     logic [127:0] level_data;
-    logic [127:0] level_previous;
+    logic [119:0] level_previous;
 
     l2_output u_l2_output (
         .clk               (clk),
@@ -202,8 +195,7 @@ module residual_back #(
         .tile_step         (tile_step),
         .costs_valid       (costs_valid),
         .costs_parity      (costs_parity),
-        .intra_cost        (intra_cost),
-        .temporal_cost     (temporal_cost),
+        .cost_difference   (cost_difference),
         .written           (written),
         .written_last      (written_last),
         .written_parity    (written_parity),

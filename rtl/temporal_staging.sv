@@ -85,35 +85,33 @@ module temporal_staging (
     // Word m holds beats 2m and 2m+1 and goes to bank m mod 2
     logic         odd_beat_q;
     logic [127:0] low_half_q;
-    logic         write_pending_q;
-    logic [255:0] write_word_q;
+    logic         write;
+    logic [255:0] write_word;
     logic [7:0]   write_pointer_q;
     logic         written_q;
+
+    assign write      = beat_valid & odd_beat_q;
+    assign write_word = {clamped, low_half_q};
 
     always_ff @(posedge clk) begin
         if (reset) begin
             odd_beat_q      <= 1'b0;
-            write_pending_q <= 1'b0;
             write_pointer_q <= '0;
             written_q       <= 1'b0;
         end else begin
             if (beat_valid) begin
                 odd_beat_q <= ~odd_beat_q;
             end
-            write_pending_q <= beat_valid & odd_beat_q;
-            if (write_pending_q) begin
+            if (write) begin
                 write_pointer_q <= write_pointer_q + 8'd1;
             end
-            written_q <= write_pending_q;
+            written_q <= write;
         end
     end
 
     always_ff @(posedge clk) begin
         if (beat_valid & ~odd_beat_q) begin
             low_half_q <= clamped;
-        end
-        if (beat_valid & odd_beat_q) begin
-            write_word_q <= {clamped, low_half_q};
         end
     end
 
@@ -142,7 +140,7 @@ module temporal_staging (
     assign words_ready = write_pointer_q != read_pointer_q;
     assign word_done   = head_take & head_upper_q;
     assign entry_free  = ~entry_valid_q[read_bank] | (word_done & (head_entry_q == read_bank));
-    assign read_issue  = words_ready & entry_free & ~(write_pending_q & (write_pointer_q[0] == read_bank));
+    assign read_issue  = words_ready & entry_free & ~(write & (write_pointer_q[0] == read_bank));
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -184,7 +182,7 @@ module temporal_staging (
         logic       bank_read;
         logic [5:0] bank_address;
 
-        assign bank_write   = write_pending_q & (write_pointer_q[0] == b[0]);
+        assign bank_write   = write & (write_pointer_q[0] == b[0]);
         assign bank_read    = read_issue & (read_bank == b[0]);
         assign bank_address = bank_write ? write_pointer_q[6:1] : read_pointer_q[6:1];
 
@@ -193,7 +191,7 @@ module temporal_staging (
             .enable     (bank_write | bank_read),
             .write      (bank_write),
             .address    (bank_address),
-            .write_data (write_word_q),
+            .write_data (write_word),
             .read_data  (read_data[b])
         );
     end

@@ -16,7 +16,7 @@ module temporal_update (
     input  logic          level_refresh,
     input  logic [15:0]   level_step,
     input  logic [127:0]  level_data,
-    input  logic [127:0]  level_previous,
+    input  logic [119:0]  level_previous,
 
     // TOUT word write
     output logic          write_valid,
@@ -59,12 +59,12 @@ module temporal_update (
     logic [6:0]   dequantize_index_q;
     logic         dequantize_last_q;
     logic         dequantize_refresh_q;
-    logic [127:0] dequantize_previous_q;
+    logic [119:0] dequantize_previous_q;
     logic         value_parity_q;
     logic [6:0]   value_index_q;
     logic         value_last_q;
     logic         value_refresh_q;
-    logic [127:0] value_previous_q;
+    logic [119:0] value_previous_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -104,7 +104,7 @@ module temporal_update (
         logic signed [16:0] sum;
         logic signed [15:0] clamped;
 
-        assign sum = 17'($signed(value_previous_q[16*n +: 16])) + 17'($signed(value[16*n +: 16]));
+        assign sum = 17'($signed(value_previous_q[15*n +: 15])) + 17'($signed(value[16*n +: 16]));
 
         always_comb begin
             if (sum > 17'sd16383) begin
