@@ -163,21 +163,22 @@ module l2_stage (
     end
 
     for (genvar g = 0; g < 2; g++) begin : g_transform
-        logic signed [12:0] a;
-        logic signed [12:0] b;
-        logic signed [12:0] c;
-        logic signed [12:0] d;
+        logic signed [11:0] top_sum;
+        logic signed [11:0] top_difference;
+        logic signed [11:0] bottom_sum;
+        logic signed [11:0] bottom_difference;
 
-        assign a = 13'(residual_2_q[2*g]);
-        assign b = 13'(residual_2_q[2*g + 1]);
-        assign c = 13'(residual_2_q[2*g + 4]);
-        assign d = 13'(residual_2_q[2*g + 5]);
+        // Butterflies, so that every output is two adds deep
+        assign top_sum           = 12'(residual_2_q[2*g]) + 12'(residual_2_q[2*g + 1]);
+        assign top_difference    = 12'(residual_2_q[2*g]) - 12'(residual_2_q[2*g + 1]);
+        assign bottom_sum        = 12'(residual_2_q[2*g + 4]) + 12'(residual_2_q[2*g + 5]);
+        assign bottom_difference = 12'(residual_2_q[2*g + 4]) - 12'(residual_2_q[2*g + 5]);
 
         always_ff @(posedge datapath_clk) begin
-            intra_3_q[4*g]     <= a + b + c + d;
-            intra_3_q[4*g + 1] <= a - b + c - d;
-            intra_3_q[4*g + 2] <= a + b - c - d;
-            intra_3_q[4*g + 3] <= a - b - c + d;
+            intra_3_q[4*g]     <= 13'(top_sum) + 13'(bottom_sum);
+            intra_3_q[4*g + 1] <= 13'(top_difference) + 13'(bottom_difference);
+            intra_3_q[4*g + 2] <= 13'(top_sum) - 13'(bottom_sum);
+            intra_3_q[4*g + 3] <= 13'(top_difference) - 13'(bottom_difference);
         end
     end
 
