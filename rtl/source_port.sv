@@ -60,6 +60,8 @@ module source_port (
     logic         admit;
     logic [131:0] skid_out;
 
+    // ENABLE stops acceptance at the port only. Beats already in the skid
+    // buffer are still taken, so that a tile in flight completes.
     assign admit         = ctrl_enable & port_open;
     assign source_tready = skid_ready & admit;
     assign port_accept   = source_tvalid & source_tready;
@@ -102,9 +104,11 @@ module source_port (
         end
     end
 
-    // Settings capture
+    // The settings follow the registers until the first beat is accepted,
+    // so that the last capture is the one of the accepting cycle and the
+    // enable does not depend on source_tvalid.
     always_ff @(posedge clk) begin
-        if (port_accept & (port_beat == 8'd0)) begin
+        if (port_beat == 8'd0) begin
             capture_force_refresh <= ctrl_force_refresh;
             capture_luma_width    <= luma_width_tiles;
             capture_luma_height   <= luma_height_blocks;

@@ -25,9 +25,9 @@ module upsampler_window (
     input  logic [1:0]            context_last_row,
     input  logic [1:0][3:0]       context_coded_rows,
 
-    // Terms of the horizontal pass for rows 2i-2 to 2i+3 of core block
-    // (i, j), over columns 2j-2 to 2j+3 (c0 to c5): c1+c2, c2+c3, c3+c4,
-    // c0+c3, c1+c4, c2+c5, c2 and c3
+    // Horizontal-pass terms of rows 2i-2 to 2i+3 of core block (i, j),
+    // from the low bits up: c1+c2, c2+c3, c3+c4, c0+c3, c1+c4, c2+c5, c2
+    // and c3, where c0 to c5 are columns 2j-2 to 2j+3
     output logic [5:0][85:0]      row_terms,
     output logic                  block_valid,
     output logic                  block_parity,
