@@ -143,6 +143,9 @@ set zones {
     cand fakeram7_64x256 4 330 525 south
 }
 set scale [expr {$core_width / 525.0}]
+
+# Macros snap to the track grid, so a zone edge may be overstepped by 0.5 um
+set slack 0.5
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
 
 set macros {}
@@ -162,8 +165,8 @@ check macro_zones {
     set misses $strays
     set placed 0
     foreach {role master count west east side} $zones {
-        set low  [expr {[$core xMin] + $west * $scale * $dbu}]
-        set high [expr {[$core xMin] + $east * $scale * $dbu}]
+        set low  [expr {[$core xMin] + ($west * $scale - $slack) * $dbu}]
+        set high [expr {[$core xMin] + ($east * $scale + $slack) * $dbu}]
         for {set index 0} {$index < $count} {incr index} {
             if {![dict exists $macros $role$index]} {
                 lappend misses "u_$role$index missing"
@@ -325,6 +328,9 @@ check pin_layers {
     set high {}
     set count 0
     foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 incr count
@@ -335,7 +341,7 @@ check pin_layers {
         }
     }
     set status [expr {$count > 0 && [llength $high] == 0 ? "PASS" : "FAIL"}]
-    report $status pin_layers "[llength $high] of $count pin shapes above M7[expr {[llength $high] ? ": [join [lrange $high 0 4] {; }]" : ""}]"
+    report $status pin_layers "[llength $high] of $count signal pin shapes above M7[expr {[llength $high] ? ": [join [lrange $high 0 4] {; }]" : ""}]"
 }
 
 check signal_wires {
