@@ -16,21 +16,14 @@ module geoduck_res_tb;
     localparam int LATENCY_MAX  = 34;
     localparam int LANES        = 8;
 
-    localparam logic [7:0] ID            = 8'h00;
-    localparam logic [7:0] CTRL          = 8'h04;
     localparam logic [7:0] STATUS        = 8'h08;
-    localparam logic [7:0] LUMA_SIZE     = 8'h0C;
-    localparam logic [7:0] CHROMA_SIZE   = 8'h10;
-    localparam logic [7:0] L1_QUANT      = 8'h14;
     localparam logic [7:0] L1_STEP       = 8'h18;
-    localparam logic [7:0] L2_QUANT      = 8'h1C;
     localparam logic [7:0] L2_STEP       = 8'h20;
     localparam logic [7:0] TILE_COUNT    = 8'h24;
     localparam logic [7:0] REFRESH_COUNT = 8'h28;
     localparam int         REGISTERS     = 11;
 
-    localparam int DONE      = 0;
-    localparam int ABANDONED = 1;
+    localparam int DONE          = 0;
 
     // ======================================================================
     // Clocks
@@ -867,7 +860,6 @@ module geoduck_res_tb;
         int          acks_before;
         time         ack_time;
         time         rise_time;
-        logic        first_cycle_done;
 
         // Access in the first reg_clk cycle after an idle core reset
         register_write(L1_STEP, 32'h1234);
@@ -885,7 +877,6 @@ module geoduck_res_tb;
         stop_traffic();
         ack_bound = 120;
         acks_before = u_registers.acks;
-        first_cycle_done = 1'b0;
         fork
             u_registers.access(1'b1, L1_STEP, 32'h0ABC, data, status);
             begin
@@ -977,7 +968,6 @@ module geoduck_res_tb;
         int          status;
         int          acks_before;
         time         ack_time;
-        time         fall_time;
         time         rise_time;
         logic        acked;
 
@@ -988,7 +978,6 @@ module geoduck_res_tb;
             begin
                 repeat (offset) @(posedge reg_clk);
                 #($urandom_range(4000) / 1000.0 + 0.3);
-                fall_time = $time;
                 if (kind == 0)
                     core_reset_pulse();
                 else if (kind == 1)
@@ -1041,8 +1030,6 @@ module geoduck_res_tb;
 
     task automatic run_reset_sweep();
         int span;
-        int acks_before;
-        time start;
 
         // Both resets from the simulator's start state
         #(3.7);
