@@ -25,8 +25,9 @@ The engine has two clocks. ``clk`` runs the whole datapath at 1.125 GHz and
 ``reg_clk`` runs the register port at 200 MHz. The two are asynchronous.
 
 The sizing parameter ``LANES`` is the number of full-resolution source
-samples processed per cycle. The engine is built with ``LANES`` = 8, so it
-accepts one 128-bit source beat per ``clk`` cycle when every stream keeps up.
+samples taken per cycle. The engine is built with ``LANES`` = 4, so it
+accepts one 128-bit source beat every two ``clk`` cycles when every stream
+keeps up.
 
 Ports
 =====
@@ -76,8 +77,8 @@ Port                             Dir   Bits  Clock     Function
 ``reg_rdata``                    out   32    reg_clk   read data
 ``test_mode``                    in    1     static    test mode, section 7
 ``scan_en``                      in    1     static    scan shift enable
-``scan_in``                      in    12    clk       scan chain inputs
-``scan_out``                     out   12    clk       scan chain outputs
+``scan_in``                      in    16    clk       scan chain inputs
+``scan_out``                     out   16    clk       scan chain outputs
 ================================ ===== ===== ========= ===================================
 
 Streams and tiles
@@ -163,7 +164,7 @@ engine paces them as follows.
   flight continue to leave on the outputs.
 
 With every stream valid and every output ready, the engine accepts one
-source beat in every cycle over any number of tiles.
+source beat every two cycles over any number of tiles.
 
 Plane start
 -----------
@@ -422,8 +423,8 @@ Either reset can be applied alone at any time, or both together.
 Test
 ====
 
-The engine is fully scanned in twelve chains of at most 1,000 flip-flops.
-Chains 0 to 10 hold clk-domain flip-flops and chain 11 holds the reg_clk
+The engine is fully scanned in sixteen chains of at most 1,000 flip-flops.
+Chains 0 to 14 hold clk-domain flip-flops and chain 15 holds the reg_clk
 domain, so no chain crosses a clock domain. The first stages of the
 synchronizers are not scanned. In the ``shift`` mode both clocks run at
 100 MHz with ``test_mode`` and ``scan_en`` at 1. With ``test_mode`` at 1 the
