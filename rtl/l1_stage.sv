@@ -54,7 +54,7 @@ module l1_stage (
     // ----------------------------------------------------------------------
 
     logic       start;
-    logic [10:1] valid;
+    logic [9:1] valid;
 
     assign start = take & beat_bottom;
 
@@ -62,7 +62,7 @@ module l1_stage (
         if (reset) begin
             valid <= '0;
         end else begin
-            valid <= {valid[9:1], start};
+            valid <= {valid[8:1], start};
         end
     end
 
@@ -84,7 +84,6 @@ module l1_stage (
     block_tag_t tag7;
     block_tag_t tag8;
     block_tag_t tag9;
-    block_tag_t tag10;
 
     // ----------------------------------------------------------------------
     // Downsample
@@ -135,7 +134,7 @@ module l1_stage (
         end
     end
 
-    // Five entries cover the nine cycles from here to the reconstruction
+    // Five entries cover the eight cycles from here to the reconstruction
     always_ff @(posedge clk_stage1) begin
         mean                  <= {half_mean, top_mean};
         base                  <= base_block;
@@ -245,7 +244,7 @@ module l1_stage (
 
     clock_gate u_gate_tags (
         .clk         (clk),
-        .enable      (|valid[9:3]),
+        .enable      (|valid[8:3]),
         .test_enable (scan_en),
         .gated_clk   (clk_tags)
     );
@@ -281,7 +280,6 @@ module l1_stage (
         tag7  <= tag6;
         tag8  <= tag7;
         tag9  <= tag8;
-        tag10 <= tag9;
     end
 
     always_ff @(posedge clk) begin
@@ -299,21 +297,18 @@ module l1_stage (
     assign level_data  = {level[1], level[0], level_first[1], level_first[0]};
     assign level_last  = tag6.last;
 
-    assign lookahead_valid  = valid[7];
-    assign lookahead_parity = tag7.parity;
-    assign lookahead_row    = tag7.row;
-    assign lookahead_column = tag7.column;
+    assign lookahead_valid  = valid[6];
+    assign lookahead_parity = tag6.parity;
+    assign lookahead_row    = tag6.row;
+    assign lookahead_column = tag6.column;
 
     // ----------------------------------------------------------------------
-    // Stages 8 and 9: first inverse butterfly, one pair a cycle
+    // Stage 8: inverse butterfly of A and H
     // ----------------------------------------------------------------------
 
     logic                clk_stage8;
-    logic                clk_stage9;
-    logic signed [16:0]  inverse_sum_first;
-    logic signed [16:0]  inverse_sum_second;
-    logic signed [16:0]  inverse_difference_first;
-    logic signed [16:0]  inverse_difference_second;
+    logic signed [16:0]  inverse_sum;
+    logic signed [16:0]  inverse_difference;
 
     clock_gate u_gate_stage8 (
         .clk         (clk),
@@ -322,48 +317,47 @@ module l1_stage (
         .gated_clk   (clk_stage8)
     );
 
-    clock_gate u_gate_stage9 (
-        .clk         (clk),
-        .enable      (valid[8]),
-        .test_enable (scan_en),
-        .gated_clk   (clk_stage9)
-    );
-
     always_ff @(posedge clk_stage8) begin
-        inverse_sum_first        <= 17'(restored[0]) + 17'(restored[1]);
-        inverse_difference_first <= 17'(restored[0]) - 17'(restored[1]);
-    end
-
-    always_ff @(posedge clk_stage9) begin
-        inverse_sum_second        <= 17'(restored[0]) + 17'(restored[1]);
-        inverse_difference_second <= 17'(restored[0]) - 17'(restored[1]);
+        inverse_sum        <= 17'(restored[0]) + 17'(restored[1]);
+        inverse_difference <= 17'(restored[0]) - 17'(restored[1]);
     end
 
     // ----------------------------------------------------------------------
-    // Stage 10: second inverse butterfly, add base and clamp
+    // Stage 9: rest of the inverse transform, add base and clamp
     // ----------------------------------------------------------------------
 
-    // The base is added as 4b ahead of the shift, which equals adding it
-    // after the shift, and the three rows meet in one level of 3:2
-    // compressors ahead of the carry-propagate add.
-    function automatic logic [9:0] reconstruct(input logic signed [16:0] first,
-                                               input logic signed [16:0] second,
-                                               input logic               subtract,
+    // V and D join the A and H pair straight from the dequantizers, and the
+    // base is added as 4b ahead of the shift, which equals adding it after
+    // the shift. The four rows meet in two levels of 3:2 compressors ahead
+    // of one carry-propagate add.
+    function automatic logic [9:0] reconstruct(input logic signed [16:0] pair,
+                                               input logic signed [15:0] vertical,
+                                               input logic signed [15:0] diagonal,
+                                               input logic               negate_vertical,
+                                               input logic               negate_diagonal,
                                                input logic [9:0]         base_sample);
         logic [18:0] a;
         logic [18:0] b;
         logic [18:0] c;
-        logic [18:0] sum_row;
-        logic [18:0] majority;
+        logic [18:0] d;
+        logic [18:0] sum_first;
+        logic [18:0] majority_first;
+        logic [18:0] carry_first;
+        logic [18:0] sum_second;
+        logic [18:0] majority_second;
         logic [18:0] total;
         logic signed [16:0] shifted;
-        a        = 19'(first);
-        b        = subtract ? ~19'(second) : 19'(second);
-        c        = {7'd0, base_sample, 2'b00};
-        sum_row  = a ^ b ^ c;
-        majority = (a & b) | (a & c) | (b & c);
-        total    = sum_row + {majority[17:0], subtract};
-        shifted  = $signed(total[18:2]);
+        a               = 19'(pair);
+        b               = negate_vertical ? ~19'(vertical) : 19'(vertical);
+        c               = negate_diagonal ? ~19'(diagonal) : 19'(diagonal);
+        d               = {7'd0, base_sample, 2'b00};
+        sum_first       = a ^ b ^ c;
+        majority_first  = (a & b) | (a & c) | (b & c);
+        carry_first     = {majority_first[17:0], negate_vertical};
+        sum_second      = sum_first ^ carry_first ^ d;
+        majority_second = (sum_first & carry_first) | (sum_first & d) | (carry_first & d);
+        total           = sum_second + {majority_second[17:0], negate_diagonal};
+        shifted         = $signed(total[18:2]);
         if (shifted < 0) begin
             return 10'd0;
         end else if (shifted > 17'sd1023) begin
@@ -373,33 +367,33 @@ module l1_stage (
         end
     endfunction
 
-    logic            clk_stage10;
+    logic            clk_stage9;
     logic [39:0]     late_base;
 
-    assign late_base = base_store[tag9.base];
+    assign late_base = base_store[tag8.base];
 
-    clock_gate u_gate_stage10 (
+    clock_gate u_gate_stage9 (
         .clk         (clk),
-        .enable      (valid[9]),
+        .enable      (valid[8]),
         .test_enable (scan_en),
-        .gated_clk   (clk_stage10)
+        .gated_clk   (clk_stage9)
     );
 
-    always_ff @(posedge clk_stage10) begin
-        recon[0] <= reconstruct(inverse_sum_first, inverse_sum_second, 1'b0, late_base[9:0]);
-        recon[1] <= reconstruct(inverse_difference_first, inverse_difference_second, 1'b0, late_base[19:10]);
-        recon[2] <= reconstruct(inverse_sum_first, inverse_sum_second, 1'b1, late_base[29:20]);
-        recon[3] <= reconstruct(inverse_difference_first, inverse_difference_second, 1'b1, late_base[39:30]);
+    always_ff @(posedge clk_stage9) begin
+        recon[0] <= reconstruct(inverse_sum, restored[0], restored[1], 1'b0, 1'b0, late_base[9:0]);
+        recon[1] <= reconstruct(inverse_difference, restored[0], restored[1], 1'b0, 1'b1, late_base[19:10]);
+        recon[2] <= reconstruct(inverse_sum, restored[0], restored[1], 1'b1, 1'b1, late_base[29:20]);
+        recon[3] <= reconstruct(inverse_difference, restored[0], restored[1], 1'b1, 1'b0, late_base[39:30]);
     end
 
-    assign upcoming_valid  = valid[9];
-    assign upcoming_parity = tag9.parity;
-    assign upcoming_row    = tag9.row;
-    assign upcoming_column = tag9.column;
+    assign upcoming_valid  = valid[8];
+    assign upcoming_parity = tag8.parity;
+    assign upcoming_row    = tag8.row;
+    assign upcoming_column = tag8.column;
 
-    assign recon_valid  = valid[10];
-    assign recon_parity = tag10.parity;
-    assign recon_row    = tag10.row;
-    assign recon_column = tag10.column;
+    assign recon_valid  = valid[9];
+    assign recon_parity = tag9.parity;
+    assign recon_row    = tag9.row;
+    assign recon_column = tag9.column;
 
 endmodule
