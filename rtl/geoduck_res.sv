@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module geoduck_res #(
-    parameter int LANES = 8
+    parameter int LANES = 4
 ) (
     input  logic          clk,
     input  logic          rst_n,
@@ -60,8 +60,8 @@ module geoduck_res #(
     // Test
     input  logic          test_mode,
     input  logic          scan_en,
-    input  logic [11:0]   scan_in,
-    output logic [11:0]   scan_out
+    input  logic [15:0]   scan_in,
+    output logic [15:0]   scan_out
 );
 
     logic          core_reset;

@@ -3,7 +3,9 @@
 // Beat and tile counters, plane latching and source gate
 // ==========================================================================
 
-module plane_sequencer (
+module plane_sequencer #(
+    parameter int LANES = 8
+) (
     input  logic               clk,
     input  logic               reset,
 
@@ -113,14 +115,26 @@ module plane_sequencer (
     logic slot_ok;
     logic pending_ok;
     logic temporal_ok;
+    logic spacing_ok;
 
     assign take = head_valid
+                & spacing_ok
                 & base_valid
                 & (~block_coded | ring_room)
                 & (~(beat_bottom & block_coded) | l1_room)
                 & (~first_beat | slot_ok)
                 & (~completes_core | temporal_ok)
                 & (~last_beat | pending_ok);
+
+    // Beat spacing: at four lanes a beat of eight samples is taken at most
+    // every second cycle
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            spacing_ok <= 1'b1;
+        end else begin
+            spacing_ok <= (LANES >= 8) | ~take;
+        end
+    end
 
     // Beat counters
     always_comb begin

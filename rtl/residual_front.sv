@@ -163,7 +163,9 @@ module residual_front #(
     logic [1:0][15:0] context_l2_step;
     logic [1:0]       context_force_refresh;
 
-    plane_sequencer u_sequencer (
+    plane_sequencer #(
+        .LANES (LANES)
+    ) u_sequencer (
         .clk                   (clk),
         .reset                 (reset_q),
         .head_valid            (head_valid),

@@ -14,7 +14,7 @@ module geoduck_res_tb;
     localparam int SOURCE_BEATS = 162;
     localparam int BASE_BEATS   = 81;
     localparam int LATENCY_MAX  = 34;
-    localparam int LANES        = 8;
+    localparam int LANES        = 4;
 
     localparam logic [7:0] STATUS        = 8'h08;
     localparam logic [7:0] L1_STEP       = 8'h18;
@@ -103,7 +103,7 @@ module geoduck_res_tb;
     logic [31:0]  reg_wdata;
     logic         reg_ack;
     logic [31:0]  reg_rdata;
-    logic [11:0]  scan_out;
+    logic [15:0]  scan_out;
 
     geoduck_res dut (
         .clk                 (clk),
@@ -144,7 +144,7 @@ module geoduck_res_tb;
         .reg_rdata           (reg_rdata),
         .test_mode           (1'b0),
         .scan_en             (1'b0),
-        .scan_in             (12'd0),
+        .scan_in             (16'd0),
         .scan_out            (scan_out)
     );
 

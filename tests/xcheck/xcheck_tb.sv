@@ -46,8 +46,8 @@ module xcheck_tb;
     logic [31:0]   reg_rdata;
     logic          test_mode = 1'b0;
     logic          scan_en = 1'b0;
-    logic [11:0]   scan_in = '0;
-    logic [11:0]   scan_out;
+    logic [15:0]   scan_in = '0;
+    logic [15:0]   scan_out;
 
     geoduck_res dut (.*);
 
