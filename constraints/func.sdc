@@ -84,11 +84,11 @@ set ports [get_ports {l2_data l2_valid l2_last l2_refresh l1_data l1_valid l1_la
 set_output_delay {*}$core_clock -max $coefficient_delay $ports
 set_output_delay {*}$core_clock -min   0 $ports
 
-# Scan chains 0 to 10
-set ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+# Scan chains 0 to 14
+set ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay  {*}$core_clock -max 355 $ports
 set_input_delay  {*}$core_clock -min   0 $ports
-set ports [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set ports [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}$core_clock -max 355 $ports
 set_output_delay {*}$core_clock -min   0 $ports
 
@@ -106,11 +106,11 @@ set ports [get_ports {reg_ack reg_rdata}]
 set_output_delay {*}$register_clock -max 2000 $ports
 set_output_delay {*}$register_clock -min    0 $ports
 
-# Scan chain 11
-set ports [get_ports {scan_in[11]}]
+# Scan chain 15
+set ports [get_ports {scan_in[15]}]
 set_input_delay  {*}$register_clock -max 355 $ports
 set_input_delay  {*}$register_clock -min   0 $ports
-set ports [get_ports {scan_out[11]}]
+set ports [get_ports {scan_out[15]}]
 set_output_delay {*}$register_clock -max 355 $ports
 set_output_delay {*}$register_clock -min   0 $ports
 

@@ -57,11 +57,11 @@ set_load 5 [all_outputs]
 
 set core_clock [at_mean_arrival clk]
 
-# Scan chains 0 to 10
-set ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+# Scan chains 0 to 14
+set ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay  {*}$core_clock -max 2000 $ports
 set_input_delay  {*}$core_clock -min    0 $ports
-set ports [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set ports [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}$core_clock -max 2000 $ports
 set_output_delay {*}$core_clock -min    0 $ports
 
@@ -81,11 +81,11 @@ set_output_delay {*}$core_clock -min    0 $ports
 
 set register_clock [at_mean_arrival reg_clk]
 
-# Scan chain 11
-set ports [get_ports {scan_in[11]}]
+# Scan chain 15
+set ports [get_ports {scan_in[15]}]
 set_input_delay  {*}$register_clock -max 2000 $ports
 set_input_delay  {*}$register_clock -min    0 $ports
-set ports [get_ports {scan_out[11]}]
+set ports [get_ports {scan_out[15]}]
 set_output_delay {*}$register_clock -max 2000 $ports
 set_output_delay {*}$register_clock -min    0 $ports
 

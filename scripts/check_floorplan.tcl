@@ -587,8 +587,8 @@ if {$stage eq "placed-unstitched"} {
     set chains [lsort -integer -stride 2 -index 0 $chains]
 
     check chain_count {
-        set status [expr {[dict size $chains] == 12 && [llength $broken] == 0 ? "PASS" : "FAIL"}]
-        report $status chain_count "[dict size $chains] complete chains from scan_in to scan_out (12)[expr {[llength $broken] ? ": [join [lrange $broken 0 4] {; }]" : ""}]"
+        set status [expr {[dict size $chains] == 16 && [llength $broken] == 0 ? "PASS" : "FAIL"}]
+        report $status chain_count "[dict size $chains] complete chains from scan_in to scan_out (16)[expr {[llength $broken] ? ": [join [lrange $broken 0 4] {; }]" : ""}]"
     }
 
     check chain_length {
