@@ -47,3 +47,28 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement and are compared in functional mode"
+
+#----------------------------------------------------------------------
+# Crossings
+#----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester controls reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_port.request", "u_registers.u_file.acknowledge"]
+reason = "four-phase register handshake: request level into clk, acknowledge level into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_port.hold_write", "u_registers.u_port.hold_address", "u_registers.u_port.hold_write_data", "u_registers.u_file.read_hold"]
+reason = "held stable while the synchronized request (into clk) or acknowledge (into reg_clk) is high"
