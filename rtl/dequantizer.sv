@@ -12,32 +12,59 @@ module dequantizer (
 );
 
     localparam int WIDTH = 32;
-    localparam int ROWS  = 17;
+    localparam int ROWS  = 9;
 
     // --------------------------------------------------------------------
-    // Stage 1: partial products and carry-save reduction
+    // Stage 1: Booth rows and carry-save reduction
     // --------------------------------------------------------------------
 
-    // The magnitude is taken as the one's complement plus one extra row of
-    // step, so that no carry chain sits ahead of the tree.
-    logic        sign;
-    logic [14:0] magnitude_less_one;
+    logic sign;
 
-    assign sign               = level[15];
-    assign magnitude_less_one = level[14:0] ^ {15{sign}};
+    assign sign = level[15];
 
-    // Partial product rows
-    logic [ROWS-1:0][WIDTH-1:0] rows;
+    // Radix-4 digits of |level|, taken from the two's complement level with
+    // every digit negated for a negative level, so that no carry chain sits
+    // ahead of the tree. The top digit is then never negative.
+    logic [16:0] multiplier;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [6:0]  negative;
 
-    for (genvar i = 0; i < 15; i++) begin : g_partial
-        assign rows[i] = WIDTH'({16{magnitude_less_one[i]}} & step) << i;
+    assign multiplier = {level, 1'b0};
+
+    for (genvar i = 0; i < 8; i++) begin : g_digit
+        logic [2:0] bits;
+
+        assign bits   = multiplier[2*i +: 3];
+        assign one[i] = bits[1] ^ bits[0];
+        assign two[i] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+
+        if (i < 7) begin : g_negative
+            assign negative[i] = bits[2] ^ sign;
+        end
     end
 
-    assign rows[15] = WIDTH'({16{sign}} & step);
+    // Rows of |digit| * step, inverted for a negative digit. Sign extension
+    // is replaced by constant ones in spare bits, and the plus one of each
+    // inverted row sits two bits into the row above.
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [7:0][16:0]           multiple;
+
+    for (genvar i = 0; i < 8; i++) begin : g_multiple
+        assign multiple[i] = ({17{one[i]}} & {1'b0, step}) | ({17{two[i]}} & {step, 1'b0});
+    end
+
+    assign rows[0] = WIDTH'({~negative[0], negative[0], negative[0], multiple[0] ^ {17{negative[0]}}});
+
+    for (genvar i = 1; i < 7; i++) begin : g_row
+        assign rows[i] = WIDTH'({1'b1, ~negative[i], multiple[i] ^ {17{negative[i]}}, 1'b0, negative[i-1]}) << (2*i - 2);
+    end
+
+    assign rows[7] = {1'b1, multiple[7], 1'b0, negative[6], 12'd0};
 
     // A negative level subtracts one here, so that stage 2 negates with an
     // inversion alone: -min(p, 32767) = ~min(p - 1, 32766) for p >= 1.
-    assign rows[16] = {WIDTH{sign}};
+    assign rows[8] = {WIDTH{sign}};
 
     // Reduction to two rows
     logic [WIDTH-1:0] sum_row;
