@@ -20,10 +20,13 @@ channel. The ports, tile format, arithmetic and registers are specified in
 ``doc/interface.rst``. This document gives the architecture that implements
 them and derives its sizes and margins.
 
-The sizing parameter ``LANES`` is 8. A tile with its halo takes 162 source
-beats, so one engine accepts 8 x 1.125 = 9 Gsample/s and codes
-1,024 / 1,296 of that, 7.1 Gsample/s, of picture. The throughput needed by
-8Kp120 4:2:0 follows from the tile counts in the following table.
+The sizing parameter ``LANES`` was planned at 8 and is set to 4 after the
+first synthesis (``runs/synth_8_lanes.rst``), because 8 lanes gave 124,218
+cells against a planned 50,000 and 4 is the accepted value nearest to it.
+A tile with its halo takes 162 source beats. At 8 lanes one engine would
+accept 8 x 1.125 = 9 Gsample/s and code 1,024 / 1,296 of that, 7.1 Gsample/s,
+of picture. At 4 lanes both figures halve. The frame rate follows from the
+tile counts in the following table, with 162 cycles a tile at 8 lanes.
 
 ===================== =============== ============ ===============
 Plane                 Size            Tiles        Cycles a frame
@@ -34,9 +37,14 @@ Cr                    3,840 x 2,160   120 x 68     1,321,920
 Total                                 48,720       7,892,640
 ===================== =============== ============ ===============
 
-At 1.125 GHz that is 142 frames a second, against the 120 required. With
-``LANES`` = 4 a beat takes two cycles and the same picture runs at 71 frames
-a second, which still serves 8Kp60.
+At 1.125 GHz that would be 142 frames a second. With ``LANES`` = 4 a beat
+takes two cycles and the same picture runs at 71 frames a second, which
+serves 8Kp60 and not 8Kp120.
+
+The L-1 stage and the upsampler still handle one block every two cycles,
+because they lie on the decision latency path. The back end quantizes and
+dequantizes each beat over two cycles with four multipliers of each kind,
+which is where four lanes save area.
 
 Units and data flow
 ===================
@@ -203,9 +211,9 @@ Test
 ====
 
 Every flop except the synchronizer first stages is a scan flop. About 7,000
-flops are expected, so at most 1,000 a chain needs 8 chains in the clk
-domain. Twelve are provided: eleven for clk and one for reg_clk, which leaves
-room for growth. Clock gates are ICG cells behind ``clock_gate``, one for
+flops were planned, and the first synthesis gave 14,287 at 8 lanes. At most
+1,000 a chain then needs 15 chains in the clk domain, so sixteen are
+provided: fifteen for clk and one for reg_clk. Clock gates are ICG cells behind ``clock_gate``, one for
 each register group, with the test enable on ``scan_en``.
 
 Floorplan
