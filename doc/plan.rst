@@ -213,8 +213,9 @@ Test
 Every flop except the synchronizer first stages is a scan flop. About 7,000
 flops were planned, and the first synthesis gave 14,287 at 8 lanes. At most
 1,000 a chain then needs 15 chains in the clk domain, so sixteen are
-provided: fifteen for clk and one for reg_clk. Clock gates are ICG cells behind ``clock_gate``, one for
-each register group, with the test enable on ``scan_en``.
+provided: fifteen for clk and one for reg_clk. Clock gates are ICG cells
+behind ``clock_gate``, one for each register group, with the test enable on
+``scan_en``.
 
 Floorplan
 =========
