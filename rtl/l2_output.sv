@@ -33,15 +33,17 @@ module l2_output (
     input  logic          read_blocked,
     input  logic [255:0]  read_word,
 
-    // Levels and previous temporal values for the update
+    // Levels and previous temporal values for the update, lanes 0-3 and
+    // then lanes 4-7 of a beat
     output logic          level_valid,
+    output logic          level_upper,
     output logic          level_parity,
     output logic [6:0]    level_index,
     output logic          level_last,
     output logic          level_refresh,
     output logic [15:0]   level_step,
-    output logic [127:0]  level_data,
-    output logic [119:0]  level_previous,
+    output logic [63:0]   level_data,
+    output logic [59:0]   level_previous,
 
     // L-2 coefficient link
     output logic [127:0]  l2_data,
@@ -55,7 +57,7 @@ module l2_output (
     output logic          tile_done_refresh
 );
 
-    localparam int DEPTH = 6;
+    localparam int DEPTH = 4;
 
     // --------------------------------------------------------------------
     // Tile slots
@@ -82,8 +84,10 @@ module l2_output (
 
     // Decision, a tie keeps the temporal candidate
     logic temporal_costlier;
+    logic decision_refresh;
 
     assign temporal_costlier = ~cost_difference[25] & (cost_difference != '0);
+    assign decision_refresh  = slot_force_q[costs_parity] | temporal_costlier;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -99,7 +103,7 @@ module l2_output (
             end
 
             if (costs_valid) begin
-                slot_refresh_q[costs_parity] <= slot_force_q[costs_parity] | temporal_costlier;
+                slot_refresh_q[costs_parity] <= decision_refresh;
                 slot_decided_q[costs_parity] <= 1'b1;
             end
 
@@ -132,18 +136,26 @@ module l2_output (
 
     engine_state_t state_q;
     logic [6:0]    read_index_q;
-    logic [3:0]    outstanding_q;
+    logic [2:0]    outstanding_q;
     logic          credit;
     logic          start;
     logic          read_last;
     logic          skid_accept;
     logic          read_register_valid_q;
     logic          read_register_go_q;
+    logic          fetch_valid_q;
+    logic          decided;
+    logic          complete;
 
-    assign credit    = outstanding_q < 4'(DEPTH);
+    // The decision and the last word count in the cycle in which they
+    // arrive, a cycle ahead of the slot flags, so that the first beat keeps
+    // its latency. Reads are at least two cycles apart, because a word
+    // passes the quantizers in two halves.
+    assign decided   = slot_decided_q[engine_parity_q] | (costs_valid & (costs_parity == engine_parity_q));
+    assign complete  = slot_complete_q[engine_parity_q] | (written & written_last & (written_parity == engine_parity_q));
+    assign credit    = (outstanding_q < 3'(DEPTH)) & ~fetch_valid_q;
     assign read_last = 8'(read_index_q) == slot_words_q[engine_parity_q] - 8'd1;
-    assign start     = (state_q == PREFETCH) & slot_decided_q[engine_parity_q] & slot_complete_q[engine_parity_q]
-                       & read_register_valid_q & ~read_register_go_q;
+    assign start     = (state_q == PREFETCH) & decided & complete & read_register_valid_q & ~read_register_go_q;
 
     always_comb begin
         read_valid    = 1'b0;
@@ -171,7 +183,7 @@ module l2_output (
             engine_parity_q <= 1'b0;
             outstanding_q   <= '0;
         end else begin
-            outstanding_q <= outstanding_q + 4'(read_valid) - 4'(skid_accept);
+            outstanding_q <= outstanding_q + 3'(read_valid) - 3'(skid_accept);
             if (read_valid) begin
                 read_index_q <= read_index_q + 7'd1;
             end
@@ -202,7 +214,6 @@ module l2_output (
     // Read data and select
     // --------------------------------------------------------------------
 
-    logic         fetch_valid_q;
     logic         fetch_go_q;
     logic         fetch_parity_q;
     logic [6:0]   fetch_index_q;
@@ -211,12 +222,15 @@ module l2_output (
     logic [6:0]   read_register_index_q;
     logic         read_register_last_q;
     logic [255:0] read_register_q;
+    logic         select_lower;
+    logic         select_upper_q;
     logic         select;
     logic         select_valid_q;
     logic         quantize_valid_q;
     logic         engine_clk;
 
-    assign select = read_register_valid_q & (read_register_go_q | start);
+    assign select_lower = read_register_valid_q & ~select_upper_q & (read_register_go_q | start);
+    assign select       = select_lower | select_upper_q;
 
     clock_gate u_engine_gate (
         .clk         (clk),
@@ -229,11 +243,13 @@ module l2_output (
         if (reset) begin
             fetch_valid_q         <= 1'b0;
             read_register_valid_q <= 1'b0;
+            select_upper_q        <= 1'b0;
         end else begin
-            fetch_valid_q <= read_valid;
+            select_upper_q <= select_lower;
+            fetch_valid_q  <= read_valid;
             if (fetch_valid_q) begin
                 read_register_valid_q <= 1'b1;
-            end else if (select) begin
+            end else if (select_upper_q) begin
                 read_register_valid_q <= 1'b0;
             end
         end
@@ -260,6 +276,7 @@ module l2_output (
 
     // Chosen candidate, previous temporal value T = C - K in 15 bits, and
     // the tile's quantizer settings held in flops ahead of the multipliers
+    logic         select_half_q;
     logic         select_parity_q;
     logic [6:0]   select_index_q;
     logic         select_last_q;
@@ -267,11 +284,17 @@ module l2_output (
     logic [15:0]  select_recip_q;
     logic [15:0]  select_round_q;
     logic [15:0]  select_step_q;
-    logic [127:0] chosen_q;
-    logic [119:0] previous_select_q;
+    logic [63:0]  chosen_q;
+    logic [59:0]  previous_select_q;
     logic         refresh;
+    logic [63:0]  intra_half;
+    logic [63:0]  temporal_half;
 
-    assign refresh = slot_refresh_q[read_register_parity_q];
+    assign refresh = (costs_valid & (costs_parity == read_register_parity_q)) ? decision_refresh
+                                                                              : slot_refresh_q[read_register_parity_q];
+
+    assign intra_half    = select_upper_q ? read_register_q[127:64] : read_register_q[63:0];
+    assign temporal_half = select_upper_q ? read_register_q[255:192] : read_register_q[191:128];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -282,6 +305,7 @@ module l2_output (
     end
 
     always_ff @(posedge engine_clk) begin
+        select_half_q    <= select_upper_q;
         select_parity_q  <= read_register_parity_q;
         select_index_q   <= read_register_index_q;
         select_last_q    <= read_register_last_q;
@@ -289,9 +313,9 @@ module l2_output (
         select_recip_q   <= slot_recip_q[read_register_parity_q];
         select_round_q   <= slot_round_q[read_register_parity_q];
         select_step_q    <= slot_step_q[read_register_parity_q];
-        chosen_q         <= refresh ? read_register_q[127:0] : read_register_q[255:128];
-        for (int n = 0; n < 8; n++) begin
-            previous_select_q[15*n +: 15] <= 15'(read_register_q[16*n +: 16] - read_register_q[128 + 16*n +: 16]);
+        chosen_q         <= refresh ? intra_half : temporal_half;
+        for (int n = 0; n < 4; n++) begin
+            previous_select_q[15*n +: 15] <= 15'(intra_half[16*n +: 16] - temporal_half[16*n +: 16]);
         end
     end
 
@@ -299,15 +323,16 @@ module l2_output (
     // Quantizers
     // --------------------------------------------------------------------
 
+    logic         quantize_half_q;
     logic         quantize_parity_q;
     logic [6:0]   quantize_index_q;
     logic         quantize_last_q;
     logic         quantize_refresh_q;
     logic [15:0]  quantize_step_q;
-    logic [119:0] previous_quantize_q;
-    logic [127:0] level;
+    logic [59:0]  previous_quantize_q;
+    logic [63:0]  level;
 
-    for (genvar n = 0; n < 8; n++) begin : g_quantizer
+    for (genvar n = 0; n < 4; n++) begin : g_quantizer
         dz_quantizer u_quantizer (
             .clk    (engine_clk),
             .enable (1'b1),
@@ -329,12 +354,14 @@ module l2_output (
     end
 
     always_ff @(posedge engine_clk) begin
+        quantize_half_q     <= select_half_q;
         quantize_parity_q   <= select_parity_q;
         quantize_index_q    <= select_index_q;
         quantize_last_q     <= select_last_q;
         quantize_refresh_q  <= select_refresh_q;
         quantize_step_q     <= select_step_q;
         previous_quantize_q <= previous_select_q;
+        level_upper         <= quantize_half_q;
         level_parity        <= quantize_parity_q;
         level_index         <= quantize_index_q;
         level_last          <= quantize_last_q;
@@ -345,6 +372,15 @@ module l2_output (
 
     assign level_data = level;
 
+    // Lanes 0-3 wait here for lanes 4-7 of the beat
+    logic [63:0] level_lower_q;
+
+    always_ff @(posedge engine_clk) begin
+        if (level_valid & ~level_upper) begin
+            level_lower_q <= level;
+        end
+    end
+
     // --------------------------------------------------------------------
     // Output buffer and link
     // --------------------------------------------------------------------
@@ -352,12 +388,11 @@ module l2_output (
     // Reads are issued only while the buffer has room for every level in
     // flight, so a level always finds a place here.
     logic [129:0] buffer_q [DEPTH];
-    logic [2:0]   buffer_write_q;
-    logic [2:0]   buffer_read_q;
-    logic [2:0]   buffer_write_next;
-    logic [2:0]   buffer_read_next;
-    logic [3:0]   buffer_count_q;
+    logic [1:0]   buffer_write_q;
+    logic [1:0]   buffer_read_q;
+    logic [2:0]   buffer_count_q;
     logic         buffer_empty;
+    logic         beat_valid;
     logic         buffer_push;
     logic         buffer_pop;
     logic [129:0] level_entry;
@@ -366,16 +401,14 @@ module l2_output (
     logic         skid_in_ready;
     logic [129:0] skid_out_data;
 
-    assign buffer_empty  = buffer_count_q == 4'd0;
-    assign level_entry   = {level_refresh, level_last, level};
-    assign skid_in_valid = ~buffer_empty | level_valid;
+    assign beat_valid    = level_valid & level_upper;
+    assign buffer_empty  = buffer_count_q == 3'd0;
+    assign level_entry   = {level_refresh, level_last, level, level_lower_q};
+    assign skid_in_valid = ~buffer_empty | beat_valid;
     assign skid_in_data  = buffer_empty ? level_entry : buffer_q[buffer_read_q];
     assign skid_accept   = skid_in_valid & skid_in_ready;
     assign buffer_pop    = ~buffer_empty & skid_in_ready;
-    assign buffer_push   = level_valid & ~(buffer_empty & skid_in_ready);
-
-    assign buffer_write_next = (buffer_write_q == 3'(DEPTH - 1)) ? 3'd0 : buffer_write_q + 3'd1;
-    assign buffer_read_next  = (buffer_read_q == 3'(DEPTH - 1)) ? 3'd0 : buffer_read_q + 3'd1;
+    assign buffer_push   = beat_valid & ~(buffer_empty & skid_in_ready);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -384,12 +417,12 @@ module l2_output (
             buffer_count_q <= '0;
         end else begin
             if (buffer_push) begin
-                buffer_write_q <= buffer_write_next;
+                buffer_write_q <= buffer_write_q + 2'd1;
             end
             if (buffer_pop) begin
-                buffer_read_q <= buffer_read_next;
+                buffer_read_q <= buffer_read_q + 2'd1;
             end
-            buffer_count_q <= buffer_count_q + 4'(buffer_push) - 4'(buffer_pop);
+            buffer_count_q <= buffer_count_q + 3'(buffer_push) - 3'(buffer_pop);
         end
     end
 

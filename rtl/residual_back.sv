@@ -175,13 +175,14 @@ module residual_back #(
     // --------------------------------------------------------------------
 
     logic         level_valid;
+    logic         level_upper;
     logic         level_parity;
     logic [6:0]   level_index;
     logic         level_last;
     logic         level_refresh;
     logic [15:0]  level_step;
-    logic [127:0] level_data;
-    logic [119:0] level_previous;
+    logic [63:0]  level_data;
+    logic [59:0]  level_previous;
 
     l2_output u_l2_output (
         .clk               (clk),
@@ -205,6 +206,7 @@ module residual_back #(
         .read_blocked      (read_blocked),
         .read_word         (read_word),
         .level_valid       (level_valid),
+        .level_upper       (level_upper),
         .level_parity      (level_parity),
         .level_index       (level_index),
         .level_last        (level_last),
@@ -238,6 +240,7 @@ module residual_back #(
         .reset          (reset_q),
         .scan_en        (scan_en),
         .level_valid    (level_valid),
+        .level_upper    (level_upper),
         .level_parity   (level_parity),
         .level_index    (level_index),
         .level_last     (level_last),

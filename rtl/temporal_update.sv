@@ -8,15 +8,17 @@ module temporal_update (
     input  logic          reset,
     input  logic          scan_en,
 
-    // Levels and previous temporal values
+    // Levels and previous temporal values, lanes 0-3 and then lanes 4-7 of
+    // a beat
     input  logic          level_valid,
+    input  logic          level_upper,
     input  logic          level_parity,
     input  logic [6:0]    level_index,
     input  logic          level_last,
     input  logic          level_refresh,
     input  logic [15:0]   level_step,
-    input  logic [127:0]  level_data,
-    input  logic [119:0]  level_previous,
+    input  logic [63:0]   level_data,
+    input  logic [59:0]   level_previous,
 
     // TOUT word write
     output logic          write_valid,
@@ -42,9 +44,9 @@ module temporal_update (
     // Dequantizers
     // --------------------------------------------------------------------
 
-    logic [127:0] value;
+    logic [63:0] value;
 
-    for (genvar n = 0; n < 8; n++) begin : g_dequantizer
+    for (genvar n = 0; n < 4; n++) begin : g_dequantizer
         dequantizer u_dequantizer (
             .clk    (update_clk),
             .enable (1'b1),
@@ -55,16 +57,18 @@ module temporal_update (
     end
 
     // Side information alongside the two dequantizer stages
-    logic         dequantize_parity_q;
-    logic [6:0]   dequantize_index_q;
-    logic         dequantize_last_q;
-    logic         dequantize_refresh_q;
-    logic [119:0] dequantize_previous_q;
-    logic         value_parity_q;
-    logic [6:0]   value_index_q;
-    logic         value_last_q;
-    logic         value_refresh_q;
-    logic [119:0] value_previous_q;
+    logic        dequantize_upper_q;
+    logic        dequantize_parity_q;
+    logic [6:0]  dequantize_index_q;
+    logic        dequantize_last_q;
+    logic        dequantize_refresh_q;
+    logic [59:0] dequantize_previous_q;
+    logic        value_upper_q;
+    logic        value_parity_q;
+    logic [6:0]  value_index_q;
+    logic        value_last_q;
+    logic        value_refresh_q;
+    logic [59:0] value_previous_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -79,11 +83,13 @@ module temporal_update (
     end
 
     always_ff @(posedge update_clk) begin
+        dequantize_upper_q    <= level_upper;
         dequantize_parity_q   <= level_parity;
         dequantize_index_q    <= level_index;
         dequantize_last_q     <= level_last;
         dequantize_refresh_q  <= level_refresh;
         dequantize_previous_q <= level_previous;
+        value_upper_q         <= dequantize_upper_q;
         value_parity_q        <= dequantize_parity_q;
         value_index_q         <= dequantize_index_q;
         value_last_q          <= dequantize_last_q;
@@ -95,12 +101,13 @@ module temporal_update (
     // Update
     // --------------------------------------------------------------------
 
-    logic         update_parity_q;
-    logic [6:0]   update_index_q;
-    logic         update_last_q;
-    logic [127:0] update_q;
+    logic        update_upper_q;
+    logic        update_parity_q;
+    logic [6:0]  update_index_q;
+    logic        update_last_q;
+    logic [63:0] update_q;
 
-    for (genvar n = 0; n < 8; n++) begin : g_update
+    for (genvar n = 0; n < 4; n++) begin : g_update
         logic signed [16:0] sum;
         logic signed [15:0] clamped;
 
@@ -122,6 +129,7 @@ module temporal_update (
     end
 
     always_ff @(posedge update_clk) begin
+        update_upper_q  <= value_upper_q;
         update_parity_q <= value_parity_q;
         update_index_q  <= value_index_q;
         update_last_q   <= value_last_q;
@@ -131,19 +139,24 @@ module temporal_update (
     // Pairing
     // --------------------------------------------------------------------
 
-    // The top half of a block waits here for the bottom half
-    logic [127:0] top_half_q;
+    // The first three quarters of a TOUT word wait here for the last one
+    logic [1:0]   quarter;
+    logic [191:0] held_q;
+
+    assign quarter = {update_index_q[0], update_upper_q};
 
     always_ff @(posedge update_clk) begin
-        if (update_valid_q & ~update_index_q[0]) begin
-            top_half_q <= update_q;
+        for (int k = 0; k < 3; k++) begin
+            if (update_valid_q & (quarter == k[1:0])) begin
+                held_q[64*k +: 64] <= update_q;
+            end
         end
     end
 
-    assign write_valid   = update_valid_q & update_index_q[0];
+    assign write_valid   = update_valid_q & (quarter == 2'd3);
     assign write_parity  = update_parity_q;
     assign write_address = update_index_q[6:1];
     assign write_last    = update_last_q;
-    assign write_word    = {update_q, top_half_q};
+    assign write_word    = {update_q, held_q};
 
 endmodule
