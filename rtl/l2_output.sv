@@ -264,6 +264,8 @@ module l2_output (
         end
     end
 
+    // Lanes 4-7 move down once lanes 0-3 are taken, which keeps a wide
+    // half multiplexer out of the select stage
     always_ff @(posedge engine_clk) begin
         if (fetch_valid_q) begin
             read_register_go_q     <= fetch_go_q;
@@ -271,6 +273,9 @@ module l2_output (
             read_register_index_q  <= fetch_index_q;
             read_register_last_q   <= fetch_last_q;
             read_register_q        <= read_word;
+        end else if (select_lower) begin
+            read_register_q[63:0]    <= read_register_q[127:64];
+            read_register_q[191:128] <= read_register_q[255:192];
         end
     end
 
@@ -293,8 +298,8 @@ module l2_output (
     assign refresh = (costs_valid & (costs_parity == read_register_parity_q)) ? decision_refresh
                                                                               : slot_refresh_q[read_register_parity_q];
 
-    assign intra_half    = select_upper_q ? read_register_q[127:64] : read_register_q[63:0];
-    assign temporal_half = select_upper_q ? read_register_q[255:192] : read_register_q[191:128];
+    assign intra_half    = read_register_q[63:0];
+    assign temporal_half = read_register_q[191:128];
 
     always_ff @(posedge clk) begin
         if (reset) begin
