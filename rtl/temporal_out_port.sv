@@ -67,16 +67,14 @@ module temporal_out_port (
     // Reads
     // --------------------------------------------------------------------
 
-    // Two word entries filled in turn. A write has priority, and a read
-    // that meets it on one bank waits a cycle.
-    logic [1:0]   entry_valid_q;
-    logic [1:0]   entry_last_q;
-    logic [255:0] entry_q [2];
-    logic         fill_entry_q;
-    logic         drain_entry_q;
+    // One word entry, refilled in the cycle in which its second beat
+    // leaves, which keeps up with one TOUT word every four cycles. A write
+    // has priority, and a read that meets it on one bank waits a cycle.
+    logic         entry_valid_q;
+    logic         entry_last_q;
+    logic [255:0] entry_q;
     logic         drain_upper_q;
     logic         pending_q;
-    logic         pending_entry_q;
     logic         pending_bank_q;
     logic         pending_last_q;
     logic         skid_in_ready;
@@ -84,25 +82,22 @@ module temporal_out_port (
     logic         entry_done;
     logic [255:0] read_data [2];
 
-    assign read_issue = ~entry_valid_q[fill_entry_q]
-                        & (read_address_q < written_q[read_parity_q])
-                        & ~(write_valid & (write_parity == read_parity_q));
-    assign skid_accept = entry_valid_q[drain_entry_q] & skid_in_ready;
+    assign skid_accept = entry_valid_q & skid_in_ready;
     assign entry_done  = skid_accept & drain_upper_q;
+    assign read_issue  = (~entry_valid_q | entry_done) & ~pending_q
+                         & (read_address_q < written_q[read_parity_q])
+                         & ~(write_valid & (write_parity == read_parity_q));
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            read_parity_q   <= 1'b0;
-            read_address_q  <= '0;
-            fill_entry_q    <= 1'b0;
-            drain_entry_q   <= 1'b0;
-            drain_upper_q   <= 1'b0;
-            pending_q       <= 1'b0;
-            entry_valid_q   <= '0;
+            read_parity_q  <= 1'b0;
+            read_address_q <= '0;
+            drain_upper_q  <= 1'b0;
+            pending_q      <= 1'b0;
+            entry_valid_q  <= 1'b0;
         end else begin
             pending_q <= read_issue;
             if (read_issue) begin
-                fill_entry_q <= ~fill_entry_q;
                 if (read_last) begin
                     read_parity_q  <= ~read_parity_q;
                     read_address_q <= '0;
@@ -114,34 +109,26 @@ module temporal_out_port (
             if (skid_accept) begin
                 drain_upper_q <= ~drain_upper_q;
             end
-            if (entry_done) begin
-                drain_entry_q <= ~drain_entry_q;
-            end
 
-            for (int e = 0; e < 2; e++) begin
-                if (pending_q & (pending_entry_q == e[0])) begin
-                    entry_valid_q[e] <= 1'b1;
-                end else if (entry_done & (drain_entry_q == e[0])) begin
-                    entry_valid_q[e] <= 1'b0;
-                end
+            if (pending_q) begin
+                entry_valid_q <= 1'b1;
+            end else if (entry_done) begin
+                entry_valid_q <= 1'b0;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (read_issue) begin
-            pending_entry_q <= fill_entry_q;
-            pending_bank_q  <= read_parity_q;
-            pending_last_q  <= read_last;
+            pending_bank_q <= read_parity_q;
+            pending_last_q <= read_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int e = 0; e < 2; e++) begin
-            if (pending_q & (pending_entry_q == e[0])) begin
-                entry_q[e]      <= read_data[pending_bank_q];
-                entry_last_q[e] <= pending_last_q;
-            end
+        if (pending_q) begin
+            entry_q      <= read_data[pending_bank_q];
+            entry_last_q <= pending_last_q;
         end
     end
 
@@ -170,8 +157,7 @@ module temporal_out_port (
     logic [128:0] skid_in_data;
     logic [128:0] skid_out_data;
 
-    assign skid_in_data = drain_upper_q ? {entry_last_q[drain_entry_q], entry_q[drain_entry_q][255:128]}
-                                        : {1'b0, entry_q[drain_entry_q][127:0]};
+    assign skid_in_data = drain_upper_q ? {entry_last_q, entry_q[255:128]} : {1'b0, entry_q[127:0]};
 
     stream_skid #(
         .WIDTH (129)
@@ -179,7 +165,7 @@ module temporal_out_port (
         .clk       (clk),
         .reset     (reset),
         .in_data   (skid_in_data),
-        .in_valid  (entry_valid_q[drain_entry_q]),
+        .in_valid  (entry_valid_q),
         .in_ready  (skid_in_ready),
         .out_data  (skid_out_data),
         .out_valid (temporal_out_tvalid),
