@@ -3,13 +3,17 @@
 # Die and core outline from the synthesized area
 # ==========================================================================
 
-# Synthesized area
+# Synthesized area, with every flop counted as the scan flop that replaces
+# it in this stage
 set cell_area  0.0
 set macro_area 0.0
 set cell_count 0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([1-3])_(ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_$suffix]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getType] eq "BLOCK"} {
         set macro_area [expr {$macro_area + $area}]

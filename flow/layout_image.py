@@ -15,19 +15,19 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# Cells, macros and pins; the supply straps hide everything above M4
-shown = {"M1", "M2", "M3", "M4", "OUTLINE", "PR_BOUNDARY", "DIEAREA"}
+# Cell outlines and M4 (macro bodies and pins); the rails and straps hide the rest
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
-    name = layer.source.split("@")[0].split("/")[0].split(".")[0]
-    layer.visible = any(name.upper().startswith(item) for item in shown) or "PIN" in layer.source.upper()
+    source = layer.source.upper()
+    layer.visible = "OUTLINE" in source or source.startswith("M4")
     view.set_layer_properties(iterator, layer)
     iterator.next()
 
 view.set_config("background-color", "#ffffff")
-view.zoom_fit()
-box = view.box()
+box = view.cellview(0).cell.dbbox()
 width = 1600
 height = int(width * box.height() / box.width()) + 1
+view.resize(width, height)
+view.zoom_box(box)
 view.save_image(png_file, width, height)

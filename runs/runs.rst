@@ -1,0 +1,20 @@
+..
+   ==========================================================================
+   runs.rst
+   Table of implementation runs
+   ==========================================================================
+
+==================
+Implementation runs
+==================
+
+Every run that decided something is listed in the following table. Timing
+is at the slow corner with placement parasitics and ideal clocks unless the
+record says otherwise, and hold is at the fast corner.
+
+=== ===================== =========== ========== ============ ========= ================== ===== =============
+Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC   Cell area um2
+=== ===================== =========== ========== ============ ========= ================== ===== =============
+01  before c08fc63, 8 ln  synthesis   not run    not run      not run   not run            -     16,181
+02  d2351f8, 4 lanes      placement   -595.7     -58,000      -1.55     1.49% tiles (est.) -     16,918
+=== ===================== =========== ========== ============ ========= ================== ===== =============
