@@ -49,3 +49,43 @@ final: route
 
 clean:
 	rm -rf $(BUILD)
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/geoduck_res.toml
+OPENROAD       := openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: ci check-model check-xcheck check-function check-placed help
+
+check-model:
+	python3 model/test_model.py
+	python3 model/make_cases.py
+	git diff --exit-code --stat tests/cases
+
+check-xcheck:
+	bash tests/xcheck/run.sh
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    -j $(NUM_CORES) --out build/signoff/function
+
+# Placement is judged on the detailed-placed database
+check-placed: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb \
+	    -j $(NUM_CORES) --out build/signoff/early
+	CHECK_DB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_placed.tcl
+	CHECK_DB=$(BUILD)/placed.odb CHECK_STAGE=placed-unstitched \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_INPUT=$(BUILD)/placed.odb $(OPENROAD) scripts/slvt_share.tcl
+
+ci: check-model check-xcheck check-function check-placed
+
+help:
+	@echo "synth floorplan place cts route final   flow stages, a database each under build/"
+	@echo "ci                                      the test command: every check below"
+	@echo "check-model check-xcheck                 model self-test and case check, four-state check"
+	@echo "check-function                           signoff on lock, design, bench, coverage, mutants"
+	@echo "check-placed                             signoff --early and own checks on the placed database"
+	@echo "clean                                    removes build/$(DESIGN)"

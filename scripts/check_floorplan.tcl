@@ -154,10 +154,23 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
         continue
     }
-    if {[regexp {(?:^|[./])u_(lb|cand|tin|tout|src|base)([0-9]+)[./][^./]+$} [$inst getName] -> role index]} {
+    # The wrapper is u_lb3 or the like, or bank 3 of a generate loop; a
+    # u_cand, u_tin or u_tout wrapper names the role of a 64x256 bank, and
+    # the master names the role of the others
+    set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    set role ""
+    if {[regexp {(?:^|[./])u_(lb|cand|tin|tout|src|base)([0-9]+)[./][^./]+$} $name -> role index]} {
+    } elseif {[regexp {\[([0-9]+)\]\.u_([a-z]+)/[^/]+$} $name -> index wrapper]} {
+        set role [dict get {fakeram_256x128 lb fakeram_256x64 src fakeram7_128x64 base fakeram7_64x256 {}} $master]
+        if {$role eq "" && $wrapper in {cand tin tout}} {
+            set role $wrapper
+        }
+    }
+    if {$role ne ""} {
         dict set macros $role$index $inst
     } else {
-        lappend strays [$inst getName]
+        lappend strays $name
     }
 }
 
