@@ -93,8 +93,9 @@ proc place_row {names x edge channel} {
         # north macro past the core edge by part of a track
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         if {[[$inst getBBox] yMax] > round($::core_top * $dbu)} {
-            place_macro -macro_name [$inst getName] -location [list $x [expr {$y - 0.048}]] \
-                -orientation $orient
+            $inst setPlacementStatus PLACED
+            lassign [$inst getLocation] location_x location_y
+            $inst setLocation $location_x [expr {$location_y - round(0.048 * $dbu)}]
         }
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
