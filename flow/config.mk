@@ -66,6 +66,8 @@ export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 # --------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.60
+export POST_RESIZE_TCL         = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/global_connect.tcl
 
 # --------------------------------------------------------------------------
 # Clock tree and repair

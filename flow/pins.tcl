@@ -85,9 +85,14 @@ proc centre {names left right pitch} {
 
 # Fabric inputs, north above the input zone
 set pitch 0.288
-set inputs [ports {source_* base_* temporal_in_*}]
+set inputs [ports {source_* base_*}]
 place_side north $inputs [centre $inputs [expr {$core_left + 40 * $scale}] \
     [expr {$core_left + 150 * $scale}] $pitch] $pitch
+
+# Temporal input, north over TIN0 and TIN1 at the west end of the output zone
+set temporal [ports {temporal_in_*}]
+place_side north $temporal [centre $temporal [expr {$core_left + 330 * $scale}] \
+    [expr {$core_left + 430 * $scale}] $pitch] $pitch
 
 # Temporal write-back, north at the east end beside TOUT1
 set outputs [ports {temporal_out_*}]
