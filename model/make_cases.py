@@ -78,6 +78,11 @@ def natural_picture(rng, width, height, strongest=3):
 
     # Noise
     picture = picture + rng.integers(-6, 7, (height, width))
+
+    # About one tile in eight is full-range noise, so that the low bits of
+    # the filter sums take every value
+    wild = per_tile(rng.integers(0, 8, (tile_rows, tile_columns)) == 0, height, width)
+    picture = np.where(wild, rng.integers(0, 1024, (height, width)), picture)
     return np.clip(picture, 0, 1023).astype(np.int64)
 
 
