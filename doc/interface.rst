@@ -329,21 +329,21 @@ Register map
 The registers are listed in the following table. The field positions are
 given in section 5.3.
 
-========= ================ ====== ============= ===================================================
-Address   Name             Access Reset         Contents
-========= ================ ====== ============= ===================================================
-0x00      ``ID``           RO     0x47445201    identification
-0x04      ``CTRL``         RW     0x00000000    ``ENABLE``, ``FORCE_REFRESH``
-0x08      ``STATUS``       RO/W1C 0x00000000    sticky error bits
-0x0C      ``LUMA_SIZE``    RW     0x10E01E00    luma plane width and height (7,680 by 4,320)
-0x10      ``CHROMA_SIZE``  RW     0x08700F00    chroma plane width and height (3,840 by 2,160)
-0x14      ``L1_QUANT``     RW     0x40001000    L-1 ``round`` and ``recip``
-0x18      ``L1_STEP``      RW     0x00000010    L-1 ``step``
-0x1C      ``L2_QUANT``     RW     0x40001000    L-2 ``round`` and ``recip``
-0x20      ``L2_STEP``      RW     0x00000010    L-2 ``step``
-0x24      ``TILE_COUNT``   RO     0x00000000    tiles whose last L-2 beat has been accepted
-0x28      ``REFRESH_COUNT`` RO    0x00000000    refreshed tiles among them
-========= ================ ====== ============= ===================================================
+========= ================= ====== ============= ===================================================
+Address   Name              Access Reset         Contents
+========= ================= ====== ============= ===================================================
+0x00      ``ID``            RO     0x47445201    identification
+0x04      ``CTRL``          RW     0x00000000    ``ENABLE``, ``FORCE_REFRESH``
+0x08      ``STATUS``        RO/W1C 0x00000000    sticky error bits
+0x0C      ``LUMA_SIZE``     RW     0x10E01E00    luma plane width and height (7,680 by 4,320)
+0x10      ``CHROMA_SIZE``   RW     0x08700F00    chroma plane width and height (3,840 by 2,160)
+0x14      ``L1_QUANT``      RW     0x40001000    L-1 ``round`` and ``recip``
+0x18      ``L1_STEP``       RW     0x00000010    L-1 ``step``
+0x1C      ``L2_QUANT``      RW     0x40001000    L-2 ``round`` and ``recip``
+0x20      ``L2_STEP``       RW     0x00000010    L-2 ``step``
+0x24      ``TILE_COUNT``    RO     0x00000000    tiles whose last L-2 beat has been accepted
+0x28      ``REFRESH_COUNT`` RO     0x00000000    refreshed tiles among them
+========= ================= ====== ============= ===================================================
 
 Fields
 ------

@@ -55,25 +55,25 @@ with one L-2 input beat a cycle, which pairs eight source samples with their
 eight predicted samples. The back end (``residual_back``) codes those beats
 against the temporal stream and sends the L-2 and temporal outputs.
 
-===================== ================= ============================================================
-Unit                  Module            Function
-===================== ================= ============================================================
-stream ports          ``stream_skid``   two-entry skid buffers on all six streams
-plane sequencer       ``plane_sequencer`` tile and block counters, plane latch, source gate
-base FIFO             ``base_fifo``     256 base beats in BASE0 and BASE1, read prefetch
-source delay          ``source_delay``  core beats until the L-2 stage needs them (SRC0, SRC1)
-L-1 stage             ``l1_stage``      downsample, residual, transform, quantize, reconstruct
-L-1 output            ``l1_output``     L-1 coefficient buffer and link
-line buffer           ``line_buffer``   two half-resolution rows across the plane (LB0 to LB7)
-upsampler             ``upsampler``     window of the reconstruction, 4-tap filter, predicted average
-temporal staging      ``temporal_staging`` 256 temporal beats in TIN0 and TIN1
-L-2 stage             ``l2_stage``      residual, transform, temporal subtraction, costs
-candidate buffer      ``candidate_buffer`` both candidates of two tiles in CAND0 to CAND3
-decision and output   ``l2_output``     refresh flag, quantize of the chosen candidate, L-2 link
-temporal update       ``temporal_update`` dequantize, add, TOUT0 and TOUT1, temporal out link
-registers             ``register_block`` register port, crossing, control and status
-test and clocking     ``reset_sync``, ``clock_gate``, ``sync_cell`` resets, clock gates, synchronizers
-===================== ================= ============================================================
+===================== ====================== ============================================================
+Unit                  Module                 Function
+===================== ====================== ============================================================
+stream ports          ``stream_skid``        two-entry skid buffers on all six streams
+plane sequencer       ``plane_sequencer``    tile and block counters, plane latch, source gate
+base FIFO             ``base_fifo``          256 base beats in BASE0 and BASE1, read prefetch
+source delay          ``source_delay``       core beats until the L-2 stage needs them (SRC0, SRC1)
+L-1 stage             ``l1_stage``           downsample, residual, transform, quantize, reconstruct
+L-1 output            ``l1_output``          L-1 coefficient buffer and link
+line buffer           ``line_buffer``        two half-resolution rows across the plane (LB0 to LB7)
+upsampler             ``upsampler_*``        window of the reconstruction, 4-tap filter, predicted average
+temporal staging      ``temporal_staging``   256 temporal beats in TIN0 and TIN1
+L-2 stage             ``l2_stage``           residual, transform, temporal subtraction, costs
+candidate buffer      ``candidate_buffer``   both candidates of two tiles in CAND0 to CAND3
+decision and output   ``l2_output``          refresh flag, quantize of the chosen candidate, L-2 link
+temporal update       ``temporal_update``    dequantize, add, TOUT0 and TOUT1, temporal out link
+registers             ``register_block``     register port, crossing, control and status
+test and clocking     ``reset_sync``         reset synchronizers, ``clock_gate`` and ``sync_cell``
+===================== ====================== ============================================================
 
 Pacing
 ------
@@ -161,7 +161,7 @@ dequantize (two stages)                                 2             2
 inverse transform, add base, clamp                      1             1
 upsampler: horizontal, vertical, predicted average      3             3
 second beat of block (7,7)                              1             2
-front end budget including registers toward the back   19            21
+front end budget, with registers toward the back        19            21
 L-2 residual and transform                              2             2
 temporal subtraction and absolute value                 1             1
 cost sum and accumulate                                 2             2

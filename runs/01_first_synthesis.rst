@@ -50,7 +50,7 @@ Instance                    Module             Cells   Area um2   Flops
 ``u_front/u_sequencer``     plane_sequencer     1,810      235.7    399
 ``u_front/u_base_fifo``     base_fifo           1,666      204.3    283
 top, reset synchronizers    various                33        3.7      6
-total                                         124,316   16,181.4 14,241
+total                                          124,316   16,181.4 14,241
 =========================== ================== ======= ========== ======
 
 3. Figures against the plan

@@ -4,9 +4,9 @@
    First placement of the four-lane RTL
    ==========================================================================
 
-==================================
+===================================
 Run 02: first placement, four lanes
-==================================
+===================================
 
 1. Run
 ======

@@ -4,9 +4,9 @@
    Table of implementation runs
    ==========================================================================
 
-==================
+===================
 Implementation runs
-==================
+===================
 
 Every run that decided something is listed in the following table. Timing
 is at the slow corner with placement parasitics and ideal clocks unless the
