@@ -227,21 +227,21 @@ script computes the same figure from the synthesized cell area. The zones
 run west to east in data-flow order, as given in the following table, with
 x as a fraction of the core width.
 
-=============== ================================================ =================================================
-Zone            Contents                                         Macros
-=============== ================================================ =================================================
-0 to 0.08       register port, control registers, clock and reset none
+=============== ================================================== ================================================
+Zone            Contents                                           Macros
+=============== ================================================== ================================================
+0 to 0.08       register port, control registers, clock and reset  none
                 entry
 0.08 to 0.29    stream inputs, base FIFO, source delay,            SRC0, SRC1, BASE0, BASE1 on the north edge
                 downsampler, L-1, L-1 output
 0.29 to 0.63    line buffer and upsampler                          LB0 to LB7 on the south edge in mirrored pairs
 0.63 to 1.0     L-2 stage, decision, quantizers, temporal update   TIN0, TIN1, TOUT0, TOUT1 on the north edge,
                 and outputs                                        CAND0 to CAND3 on the south edge
-=============== ================================================ =================================================
+=============== ================================================== ================================================
 
 Macros are placed in R0 or MY, so that their M4 pins face the logic. The
-pins follow the slot: source, base and temporal in on the north edge over
-the input zone, temporal out on the north edge at the east end beside TOUT,
+pins follow the slot: source and base on the north edge over the input
+zone, temporal in on the north edge over TIN0 and TIN1, temporal out on the north edge at the east end beside TOUT,
 L-1 coefficients on the south edge under the L-1 zone and L-2 coefficients
 at the east end of the south edge, and the register port, clocks, resets and
 test pins on the west edge. The east edge is kept free of pins for the ECO.

@@ -64,7 +64,7 @@ Figure                Plan       Run 01
 standard cells        50,000     124,316
 flops                 7,000      14,241
 cell area um2         10,000     16,181
-clock gates           one a group 20 kept
+clock gates           a group    20 kept
 SLVT share            under 25%  0 %
 LVT share                        29.0 %
 ===================== ========== ==========
