@@ -21,7 +21,7 @@ channel. The ports, tile format, arithmetic and registers are specified in
 them and derives its sizes and margins.
 
 The sizing parameter ``LANES`` was planned at 8 and is set to 4 after the
-first synthesis (``runs/synth_8_lanes.rst``), because 8 lanes gave 124,218
+first synthesis (``runs/01_first_synthesis.rst``), because 8 lanes gave 124,218
 cells against a planned 50,000 and 4 is the accepted value nearest to it.
 A tile with its halo takes 162 source beats. At 8 lanes one engine would
 accept 8 x 1.125 = 9 Gsample/s and code 1,024 / 1,296 of that, 7.1 Gsample/s,

@@ -75,7 +75,20 @@ between them, and the upsampler about 23,000. At 14,241 flops, twelve chains
 of at most 1,000 flops are not enough. Every ICG instance of
 ``rtl/clock_gate.sv`` survived synthesis.
 
-4. Not checked
+4. Decision
+===========
+
+``LANES`` was set to 4, the value in the accepted range nearest to the
+planned 50,000 cells. The source gate takes one beat every second cycle, the
+back end quantizes and dequantizes each beat over two cycles with four
+multipliers of each kind, and the multipliers take radix-4 Booth rows. The
+L-1 stage and the upsampler keep one block every two cycles, because they
+lie on the decision latency path. The scan ports grew from 12 to 16 chains
+(15 on clk, one on reg_clk). With the gate alone changed, the testbench
+measured 4.002 samples a cycle and a worst decision latency of 30 cycles on
+all twelve runs.
+
+5. Not checked
 ==============
 
 No timing was run on this netlist. Equivalence with the RTL was not checked.
