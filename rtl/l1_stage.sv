@@ -29,7 +29,7 @@ module l1_stage (
     output logic [63:0]        level_data,
     output logic               level_last,
 
-    // Block three cycles ahead of its reconstruction
+    // Block four cycles ahead of its reconstruction
     output logic               lookahead_valid,
     output logic               lookahead_parity,
     output logic [3:0]         lookahead_row,
@@ -297,10 +297,10 @@ module l1_stage (
     assign level_data  = {level[1], level[0], level_first[1], level_first[0]};
     assign level_last  = tag6.last;
 
-    assign lookahead_valid  = valid[6];
-    assign lookahead_parity = tag6.parity;
-    assign lookahead_row    = tag6.row;
-    assign lookahead_column = tag6.column;
+    assign lookahead_valid  = valid[5];
+    assign lookahead_parity = tag5.parity;
+    assign lookahead_row    = tag5.row;
+    assign lookahead_column = tag5.column;
 
     // ----------------------------------------------------------------------
     // Stage 8: inverse butterfly of A and H

@@ -7,7 +7,7 @@ module line_buffer (
     input  logic               clk,
     input  logic               reset,
 
-    // Block three cycles ahead of its reconstruction
+    // Block four cycles ahead of its reconstruction
     input  logic               lookahead_valid,
     input  logic               lookahead_parity,
     input  logic [3:0]         lookahead_row,
@@ -40,8 +40,7 @@ module line_buffer (
     logic [8:0] read_word;
     logic [1:0] read_lanes;
     logic       landing;
-    logic [1:0] landing_bank;
-    logic [1:0] landing_lanes;
+    logic       arrival;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -62,15 +61,10 @@ module line_buffer (
     always_ff @(posedge clk) begin
         if (reset) begin
             landing <= 1'b0;
+            arrival <= 1'b0;
         end else begin
             landing <= read;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (read) begin
-            landing_bank  <= read_word[1:0];
-            landing_lanes <= read_lanes;
+            arrival <= landing;
         end
     end
 
@@ -108,18 +102,26 @@ module line_buffer (
     // LB0 to LB7
     // ----------------------------------------------------------------------
 
-    // A read serves block row 1 and a write block row 7, at least 37 cycles
+    // A read serves block row 1 and a write block row 7, at least 36 cycles
     // apart for any order of tiles, so one bank never sees both in a cycle.
     // This also orders the rows for DR-7: on a plane one tile wide, tile
-    // (r+1, 0) reads word 0 at least 40 source beats after tile (r, 0) wrote
-    // it, because block (7,7) comes 20 blocks ahead of block (1,0) of the
-    // next tile and both steps run a fixed number of cycles after the take.
-    logic [7:0][127:0] bank_data;
+    // (r+1, 0) reads word 0 at least 36 cycles after tile (r, 0) wrote it,
+    // because block (7,7) comes 20 blocks ahead of block (1,0) of the next
+    // tile and both steps run a fixed number of cycles after the take.
+    //
+    // The read data is landed next to each macro with its two lanes picked
+    // and the other banks' registers cleared, so the bank select across the
+    // row of macros is a plain OR one cycle later.
+    logic [7:0][1:0][9:0] bank_landing;
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
-        logic         bank_write;
-        logic         bank_read;
-        logic [127:0] write_data;
+        logic            bank_write;
+        logic            bank_read;
+        logic            bank_pending;
+        logic [1:0]      bank_lanes;
+        logic [1:0][9:0] landed;
+        logic [127:0]    write_data;
+        logic [127:0]    read_data;
 
         assign bank_write = write & (write_word[1:0] == b[2:1]);
         assign bank_read  = read & (read_word[1:0] == b[2:1]);
@@ -134,23 +136,47 @@ module line_buffer (
             .write      (bank_write),
             .address    ({1'b0, bank_write ? write_word[8:2] : read_word[8:2]}),
             .write_data (write_data),
-            .read_data  (bank_data[b])
+            .read_data  (read_data)
         );
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                bank_pending <= 1'b0;
+            end else begin
+                bank_pending <= bank_read;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (bank_read) begin
+                bank_lanes <= read_lanes;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (landing) begin
+                if (bank_pending) begin
+                    landed[0] <= read_data[32*bank_lanes +: 10];
+                    landed[1] <= read_data[32*bank_lanes + 16 +: 10];
+                end else begin
+                    landed <= '0;
+                end
+            end
+        end
+
+        assign bank_landing[b] = landed;
     end
 
-    // Lane select and register before the window
-    logic [127:0] row_minus_2;
-    logic [127:0] row_minus_1;
+    // Bank select and register before the window
+    logic [1:0][9:0] row_minus_2;
+    logic [1:0][9:0] row_minus_1;
 
-    assign row_minus_2 = bank_data[{landing_bank, 1'b0}];
-    assign row_minus_1 = bank_data[{landing_bank, 1'b1}];
+    assign row_minus_2 = bank_landing[0] | bank_landing[2] | bank_landing[4] | bank_landing[6];
+    assign row_minus_1 = bank_landing[1] | bank_landing[3] | bank_landing[5] | bank_landing[7];
 
     always_ff @(posedge clk) begin
-        if (landing) begin
-            above[0] <= row_minus_2[32*landing_lanes +: 10];
-            above[1] <= row_minus_2[32*landing_lanes + 16 +: 10];
-            above[2] <= row_minus_1[32*landing_lanes +: 10];
-            above[3] <= row_minus_1[32*landing_lanes + 16 +: 10];
+        if (arrival) begin
+            above <= {row_minus_1, row_minus_2};
         end
     end
 
