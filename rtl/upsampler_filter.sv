@@ -158,20 +158,21 @@ module upsampler_filter (
     end
 
     // ----------------------------------------------------------------------
-    // Stage 1: horizontal pass over five rows
+    // Stage 1: horizontal pass over all six rows
     // ----------------------------------------------------------------------
 
-    logic [4:0][85:0]      rows;
+    // Both halves of a block are filtered at once, so that no half select
+    // sits ahead of the taps. The rows stay for the two cycles of the block
+    // because blocks come at least two cycles apart.
     logic                  clk_horizontal;
-    logic signed [15:0]    horizontal [5][4];
-    logic signed [15:0]    horizontal_next [5][4];
-    logic [1:0][9:0]       center_1;
+    logic signed [15:0]    horizontal [6][4];
+    logic signed [15:0]    horizontal_next [6][4];
+    logic [1:0][1:0][9:0]  centers_1;
     logic [2:0]            tag_1;
+    logic                  lower_1;
     logic                  valid_1;
 
-    assign rows = second ? row_terms[5:1] : row_terms[4:0];
-
-    for (genvar r = 0; r < 5; r++) begin : g_horizontal
+    for (genvar r = 0; r < 6; r++) begin : g_horizontal
         logic [10:0] pair_12;
         logic [10:0] pair_23;
         logic [10:0] pair_34;
@@ -181,7 +182,7 @@ module upsampler_filter (
         logic [9:0]  column_2;
         logic [9:0]  column_3;
 
-        assign {column_3, column_2, outer_25, outer_14, outer_03, pair_34, pair_23, pair_12} = rows[r];
+        assign {column_3, column_2, outer_25, outer_14, outer_03, pair_34, pair_23, pair_12} = row_terms[r];
 
         assign horizontal_next[r][0] = horizontal_tap(column_2, pair_12, outer_03);
         assign horizontal_next[r][1] = horizontal_tap(column_2, pair_23, outer_14);
@@ -191,27 +192,49 @@ module upsampler_filter (
 
     clock_gate u_gate_horizontal (
         .clk         (clk),
-        .enable      (beat_valid),
+        .enable      (block_valid),
         .test_enable (scan_en),
         .gated_clk   (clk_horizontal)
     );
 
     always_ff @(posedge clk_horizontal) begin
-        for (int r = 0; r < 5; r++) begin
+        for (int r = 0; r < 6; r++) begin
             for (int x = 0; x < 4; x++) begin
                 horizontal[r][x] <= horizontal_next[r][x];
             end
         end
-        center_1 <= rows[2][85:66];
-        tag_1    <= second ? {held_parity, 1'b0, held_last} : {block_parity, block_first, 1'b0};
+        centers_1[0] <= row_terms[2][85:66];
+        centers_1[1] <= row_terms[3][85:66];
+    end
+
+    always_ff @(posedge clk) begin
+        if (beat_valid) begin
+            tag_1 <= second ? {held_parity, 1'b0, held_last} : {block_parity, block_first, 1'b0};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            lower_1 <= 1'b0;
+        end else begin
+            lower_1 <= second;
+        end
     end
 
     // ----------------------------------------------------------------------
-    // Stage 2: vertical pair sums
+    // Stage 2: vertical pair sums and half select
     // ----------------------------------------------------------------------
 
-    // The rounding offset of 128 rides in the outer pairs
+    // The pair sums of both halves are formed and the half is selected after
+    // the adds, so that the select tree runs beside them. The rounding
+    // offset of 128 rides in the outer pairs.
     logic                  clk_pairs;
+    logic signed [16:0]    pair_12 [4];
+    logic signed [16:0]    pair_23 [4];
+    logic signed [16:0]    pair_34 [4];
+    logic signed [16:0]    outer_03 [4];
+    logic signed [16:0]    outer_14 [4];
+    logic signed [16:0]    outer_25 [4];
     logic signed [15:0]    middle [4];
     logic signed [16:0]    pair_upper [4];
     logic signed [16:0]    pair_lower [4];
@@ -220,6 +243,17 @@ module upsampler_filter (
     logic [1:0][9:0]       center_2;
     logic [2:0]            tag_2;
     logic                  valid_2;
+
+    always_comb begin
+        for (int x = 0; x < 4; x++) begin
+            pair_12[x]  = 17'(horizontal[1][x]) + 17'(horizontal[2][x]);
+            pair_23[x]  = 17'(horizontal[2][x]) + 17'(horizontal[3][x]);
+            pair_34[x]  = 17'(horizontal[3][x]) + 17'(horizontal[4][x]);
+            outer_03[x] = 17'(horizontal[0][x]) + 17'(horizontal[3][x]) - 17'sd128;
+            outer_14[x] = 17'(horizontal[1][x]) + 17'(horizontal[4][x]) - 17'sd128;
+            outer_25[x] = 17'(horizontal[2][x]) + 17'(horizontal[5][x]) - 17'sd128;
+        end
+    end
 
     clock_gate u_gate_pairs (
         .clk         (clk),
@@ -230,13 +264,13 @@ module upsampler_filter (
 
     always_ff @(posedge clk_pairs) begin
         for (int x = 0; x < 4; x++) begin
-            middle[x]     <= horizontal[2][x];
-            pair_upper[x] <= 17'(horizontal[1][x]) + 17'(horizontal[2][x]);
-            pair_lower[x] <= 17'(horizontal[2][x]) + 17'(horizontal[3][x]);
-            outer_even[x] <= 17'(horizontal[0][x]) + 17'(horizontal[3][x]) - 17'sd128;
-            outer_odd[x]  <= 17'(horizontal[1][x]) + 17'(horizontal[4][x]) - 17'sd128;
+            middle[x]     <= lower_1 ? horizontal[3][x] : horizontal[2][x];
+            pair_upper[x] <= lower_1 ? pair_23[x] : pair_12[x];
+            pair_lower[x] <= lower_1 ? pair_34[x] : pair_23[x];
+            outer_even[x] <= lower_1 ? outer_14[x] : outer_03[x];
+            outer_odd[x]  <= lower_1 ? outer_25[x] : outer_14[x];
         end
-        center_2 <= center_1;
+        center_2 <= lower_1 ? centers_1[1] : centers_1[0];
         tag_2    <= tag_1;
     end
 
