@@ -134,7 +134,7 @@ module l1_stage (
         end
     end
 
-    // Five entries cover the eight cycles from here to the reconstruction
+    // Five entries cover the six cycles from here to the base read
     always_ff @(posedge clk_stage1) begin
         mean                  <= {half_mean, top_mean};
         base                  <= base_block;
@@ -303,12 +303,40 @@ module l1_stage (
     assign lookahead_column = tag5.column;
 
     // ----------------------------------------------------------------------
-    // Stage 8: inverse butterfly of A and H
+    // Stage 8: inverse butterfly of A and H, with the base
     // ----------------------------------------------------------------------
 
+    // The base sample joins the A and H pair here as 4b, which equals adding
+    // it after the shift, so that the reconstruction stage adds three rows
+    // instead of four. The base is read from its store one cycle earlier to
+    // keep the store select off this stage.
+    function automatic logic [18:0] lift(input logic signed [15:0] average,
+                                         input logic signed [15:0] horizontal,
+                                         input logic               negate_horizontal,
+                                         input logic [9:0]         base_sample,
+                                         input logic [1:0]         ones);
+        logic [18:0] a;
+        logic [18:0] b;
+        logic [18:0] c;
+        logic [18:0] sum_row;
+        logic [18:0] majority;
+        a        = 19'(average);
+        b        = negate_horizontal ? ~19'(horizontal) : 19'(horizontal);
+        c        = {7'd0, base_sample, ones};
+        sum_row  = a ^ b ^ c;
+        majority = (a & b) | (a & c) | (b & c);
+        return sum_row + {majority[17:0], 1'b0};
+    endfunction
+
     logic                clk_stage8;
-    logic signed [16:0]  inverse_sum;
-    logic signed [16:0]  inverse_difference;
+    logic [39:0]         late_base;
+    logic [3:0][18:0]    lifted;
+
+    always_ff @(posedge clk) begin
+        if (valid[6]) begin
+            late_base <= base_store[tag6.base];
+        end
+    end
 
     clock_gate u_gate_stage8 (
         .clk         (clk),
@@ -317,47 +345,40 @@ module l1_stage (
         .gated_clk   (clk_stage8)
     );
 
+    // The low bits carry the plus one of every inverted term of a sample:
+    // H in samples 1 and 3, V in 2 and 3, D in 1 and 2
     always_ff @(posedge clk_stage8) begin
-        inverse_sum        <= 17'(restored[0]) + 17'(restored[1]);
-        inverse_difference <= 17'(restored[0]) - 17'(restored[1]);
+        lifted[0] <= lift(restored[0], restored[1], 1'b0, late_base[9:0], 2'd0);
+        lifted[1] <= lift(restored[0], restored[1], 1'b1, late_base[19:10], 2'd2);
+        lifted[2] <= lift(restored[0], restored[1], 1'b0, late_base[29:20], 2'd2);
+        lifted[3] <= lift(restored[0], restored[1], 1'b1, late_base[39:30], 2'd2);
     end
 
     // ----------------------------------------------------------------------
-    // Stage 9: rest of the inverse transform, add base and clamp
+    // Stage 9: rest of the inverse transform and clamp
     // ----------------------------------------------------------------------
 
-    // V and D join the A and H pair straight from the dequantizers, and the
-    // base is added as 4b ahead of the shift, which equals adding it after
-    // the shift. The four rows meet in two levels of 3:2 compressors ahead
-    // of one carry-propagate add.
-    function automatic logic [9:0] reconstruct(input logic signed [16:0] pair,
+    // V and D join straight from the dequantizers, in one level of 3:2
+    // compressors ahead of one carry-propagate add
+    function automatic logic [9:0] reconstruct(input logic [18:0]        pair,
                                                input logic signed [15:0] vertical,
                                                input logic signed [15:0] diagonal,
                                                input logic               negate_vertical,
-                                               input logic               negate_diagonal,
-                                               input logic [9:0]         base_sample);
+                                               input logic               negate_diagonal);
         logic [18:0] a;
         logic [18:0] b;
         logic [18:0] c;
-        logic [18:0] d;
-        logic [18:0] sum_first;
-        logic [18:0] majority_first;
-        logic [18:0] carry_first;
-        logic [18:0] sum_second;
-        logic [18:0] majority_second;
+        logic [18:0] sum_row;
+        logic [18:0] majority;
         logic [18:0] total;
         logic signed [16:0] shifted;
-        a               = 19'(pair);
-        b               = negate_vertical ? ~19'(vertical) : 19'(vertical);
-        c               = negate_diagonal ? ~19'(diagonal) : 19'(diagonal);
-        d               = {7'd0, base_sample, 2'b00};
-        sum_first       = a ^ b ^ c;
-        majority_first  = (a & b) | (a & c) | (b & c);
-        carry_first     = {majority_first[17:0], negate_vertical};
-        sum_second      = sum_first ^ carry_first ^ d;
-        majority_second = (sum_first & carry_first) | (sum_first & d) | (carry_first & d);
-        total           = sum_second + {majority_second[17:0], negate_diagonal};
-        shifted         = $signed(total[18:2]);
+        a        = pair;
+        b        = negate_vertical ? ~19'(vertical) : 19'(vertical);
+        c        = negate_diagonal ? ~19'(diagonal) : 19'(diagonal);
+        sum_row  = a ^ b ^ c;
+        majority = (a & b) | (a & c) | (b & c);
+        total    = sum_row + {majority[17:0], 1'b0};
+        shifted  = $signed(total[18:2]);
         if (shifted < 0) begin
             return 10'd0;
         end else if (shifted > 17'sd1023) begin
@@ -367,10 +388,7 @@ module l1_stage (
         end
     endfunction
 
-    logic            clk_stage9;
-    logic [39:0]     late_base;
-
-    assign late_base = base_store[tag8.base];
+    logic clk_stage9;
 
     clock_gate u_gate_stage9 (
         .clk         (clk),
@@ -380,10 +398,10 @@ module l1_stage (
     );
 
     always_ff @(posedge clk_stage9) begin
-        recon[0] <= reconstruct(inverse_sum, restored[0], restored[1], 1'b0, 1'b0, late_base[9:0]);
-        recon[1] <= reconstruct(inverse_difference, restored[0], restored[1], 1'b0, 1'b1, late_base[19:10]);
-        recon[2] <= reconstruct(inverse_sum, restored[0], restored[1], 1'b1, 1'b1, late_base[29:20]);
-        recon[3] <= reconstruct(inverse_difference, restored[0], restored[1], 1'b1, 1'b0, late_base[39:30]);
+        recon[0] <= reconstruct(lifted[0], restored[0], restored[1], 1'b0, 1'b0);
+        recon[1] <= reconstruct(lifted[1], restored[0], restored[1], 1'b0, 1'b1);
+        recon[2] <= reconstruct(lifted[2], restored[0], restored[1], 1'b1, 1'b1);
+        recon[3] <= reconstruct(lifted[3], restored[0], restored[1], 1'b1, 1'b0);
     end
 
     assign upcoming_valid  = valid[8];
