@@ -85,9 +85,10 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - On a plane one tile wide, tile (r,0) reads the rows above before
        tile (r-1,0) has written them.
      - medium
-     - Rows above are read at the start of a tile. The tile above writes
-       them within its block row 7, at least 18 source beats before the
-       next tile can start, and nothing after acceptance stalls.
+     - Rows above are read within the tile, block by block, as block row 1
+       is reconstructed. The tile above writes them within its block row
+       7, and since nothing stalls after acceptance, a bank's write and the
+       next tile's read of it are at least 36 cycles apart.
      - run ``narrow`` (planes 1, 2 and 3 tiles wide).
    * - DR-8
      - A one-cycle 15x16 multiply with dead zone needs about 0.9 ns in RVT
@@ -137,9 +138,9 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - runs ``core_reset`` and ``reset_sweep``.
    * - DR-13
      - The plan's line buffer ring of three rows serves a read of the rows
-       above one tile ahead. Read at the start of the tile instead, two
-       rows written in place are enough, and the third row would only add
-       a slot to track.
+       above one tile ahead. Read within the tile instead, two rows written
+       in place are enough, and the third row would only add a slot to
+       track.
      - low
      - Two rows of 480 words each, written in place by each tile's core
        columns after its own read. The left context of the rows above is

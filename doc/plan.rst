@@ -138,8 +138,11 @@ half an access a cycle. Where a read and a write of one bank meet, the
 write waits in a register and the read side prefetches ahead of its need.
 
 The line buffer holds the last two half-resolution rows of the tile row
-above. A tile reads the words of its columns and two columns to the right at
-its start, and writes its own rows 14 and 15 in place late in the tile. The
+above. A tile reads the words of its columns and two columns to the right
+block by block, four cycles ahead of the reconstruction of block row 1, and
+writes its own rows 14 and 15 in place late in the tile. Each bank lands its
+read data in a register next to the macro, and the banks are combined one
+cycle later, so that no path crosses the row of macros in one cycle. The
 left context of the rows above comes from registers (design review DR-13).
 
 Latency
