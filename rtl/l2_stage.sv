@@ -19,7 +19,7 @@ module l2_stage (
     input  logic [15:0]   l2in_round,
     input  logic [15:0]   l2in_step,
 
-    // Temporal head beat
+    // Temporal head beat, a cycle after the take
     input  logic [127:0]  temporal_beat,
     output logic          temporal_take,
 
@@ -193,7 +193,10 @@ module l2_stage (
     // Stage 4: temporal subtraction
     // --------------------------------------------------------------------
 
-    assign temporal_take = valid_3_q;
+    // The temporal beat is taken in stage 2 and arrives here from the
+    // staging register, so that its select is a cycle away from the
+    // subtraction.
+    assign temporal_take = valid_2_q;
 
     logic         valid_4_q;
     logic         first_4_q;

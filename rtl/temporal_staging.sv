@@ -15,7 +15,7 @@ module temporal_staging (
     // Credits to the front end
     output logic [1:0]    tin_beats_written,
 
-    // Head beat for the L-2 stage
+    // Head beat for the L-2 stage, a cycle after it is taken
     output logic [127:0]  head_beat,
     input  logic          head_take
 );
@@ -204,6 +204,18 @@ module temporal_staging (
         end
     end
 
-    assign head_beat = head_upper_q ? entry_q[head_entry_q][255:128] : entry_q[head_entry_q][127:0];
+    // Head beat register
+    // The beat is registered as it is taken, and the L-2 stage uses it in
+    // the next cycle. This keeps the wide select, driven by two flops with
+    // a fanout of 384, out of the temporal subtraction.
+    logic [127:0] head_beat_q;
+
+    always_ff @(posedge clk) begin
+        if (head_take) begin
+            head_beat_q <= head_upper_q ? entry_q[head_entry_q][255:128] : entry_q[head_entry_q][127:0];
+        end
+    end
+
+    assign head_beat = head_beat_q;
 
 endmodule
