@@ -17,4 +17,6 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 === ===================== =========== ========== ============ ========= ================== ===== =============
 01  before c08fc63, 8 ln  synthesis   not run    not run      not run   not run            -     16,181
 02  d2351f8, 4 lanes      placement   -595.7     -58,000      -1.55     1.49% tiles (est.) -     16,918
+03  dd6e98c, 4 lanes      placement   -634.4     -33,957      not run   not run            -     13,967
+04  956c3e0, 4 lanes      placement   -188.3     -9,820       not run   not run            -     14,197
 === ===================== =========== ========== ============ ========= ================== ===== =============
