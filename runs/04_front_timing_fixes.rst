@@ -61,7 +61,20 @@ of the vertical pass. The staging path was changed after this run (commit
 ``e1ad06d``, head beat registered a cycle ahead of the subtraction) and has
 not been placed yet.
 
-4. Not checked
+4. Run 05
+=========
+
+Commit ``e1ad06d`` (the staging register) went through the same
+``.ci/run`` in a fresh clone, which passed in 24 min 10 s. The staging path
+no longer fails, and the total negative slack fell to -9,534 ps, but the
+worst slack is -283.9 ps, again on the line buffer's landing registers (26
+endpoints), which this placement put further from the select. The other
+groups are ``u_l2_stage`` to ``u_costs`` (-85 ps), the filter (-85 ps) and
+the window to the filter (-73 ps). The line-buffer path is therefore set by
+where the placer puts the landing registers, and its fix belongs with the
+floorplan.
+
+5. Not checked
 ==============
 
 Timing repair after placement was not run, so the slack is that of the
