@@ -19,5 +19,5 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 02  d2351f8, 4 lanes      placement   -595.7     -58,000      -1.55     1.49% tiles (est.) -     16,918
 03  dd6e98c, 4 lanes      placement   -634.4     -33,957      not run   not run            -     13,967
 04  956c3e0, 4 lanes      placement   -188.3     -9,820       not run   not run            -     14,197
-05  e1ad06d, 4 lanes      placement   -283.9     -9,534       not run   not run            -     14,313
+05  e1ad06d, 4 lanes      placement   -283.9     -9,534       not run   not run            -     14,241
 === ===================== =========== ========== ============ ========= ================== ===== =============
