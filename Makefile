@@ -57,7 +57,7 @@ clean:
 SIGNOFF_CONFIG := signoff/geoduck_res.toml
 OPENROAD       := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: ci check-model check-xcheck check-function check-placed help
+.PHONY: ci check-model check-xcheck check-function check-placed check-scan check-routed signoff help
 
 check-model:
 	python3 model/test_model.py
@@ -76,11 +76,42 @@ check-placed: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb \
 	    -j $(NUM_CORES) --out build/signoff/early
 	CHECK_DB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_placed.tcl
-	CHECK_DB=$(BUILD)/placed.odb CHECK_STAGE=placed-unstitched \
+	CHECK_DB=$(BUILD)/placed.odb CHECK_STAGE=placed \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_INPUT=$(BUILD)/placed.odb $(OPENROAD) scripts/slvt_share.tcl
 
-ci: check-model check-xcheck check-function check-placed
+# Scan shift through every chain of the placed netlist
+check-scan: place
+	CHECK_DB=$(BUILD)/placed.odb CHECK_NETLIST=$(BUILD)/placed.v \
+	    $(OPENROAD) scripts/write_netlist.tcl
+	bash tests/scan/run.sh $(BUILD)/placed.v
+
+ci: check-model check-xcheck check-function check-placed check-scan
+
+# Own scripts on the final database, each run whatever the others give
+FINAL_NETLIST := $(RESULTS)/6_final.v
+SLOW_LIBS      = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+FAST_LIBS      = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+
+check-routed: final
+	@status=0; \
+	CHECK_DB=$(BUILD)/final.odb CHECK_STAGE=routed $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_INPUT=$(BUILD)/final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
+	for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	        $(OPENROAD) scripts/port_spread.tcl || status=1; \
+	done; \
+	bash tests/scan/run.sh $(FINAL_NETLIST) || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
+	exit $$status
+
+# Whole sign-off from a clean checkout, hours long, outside CI
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	exit $$status
 
 help:
 	@echo "synth floorplan place cts route final   flow stages, a database each under build/"
@@ -88,4 +119,7 @@ help:
 	@echo "check-model check-xcheck                 model self-test and case check, four-state check"
 	@echo "check-function                           signoff on lock, design, bench, coverage, mutants"
 	@echo "check-placed                             signoff --early and own checks on the placed database"
+	@echo "check-scan                               scan shift simulation of the placed netlist"
+	@echo "check-routed                             own scripts on the final database"
+	@echo "signoff                                  whole sign-off and own scripts, rebuilds to GDS"
 	@echo "clean                                    removes build/$(DESIGN)"

@@ -220,6 +220,27 @@ provided: fifteen for clk and one for reg_clk. Clock gates are ICG cells
 behind ``clock_gate``, one for each register group, with the test enable on
 ``scan_en``.
 
+The flops are swapped to SDFH cells after the floorplan and stitched after
+global placement by location. The clk flops are cut into fifteen bands of
+equal count along the block. Each chain runs east through the lower half of
+its band and back west through the upper half, so that both of its ends lie
+beside the scan pins on the west edge. SDFH cells have only an inverting
+output, so every stage of a chain inverts. The reg_clk flops form chain 15.
+
+Clock tree
+==========
+
+The tree is built by the stock tree builder from the west pin, which runs
+one trunk to the middle of the registers and a balanced tree from there.
+The SRAM clock pins are taken off before the tree is built and each is hung
+on the nearest leaf of the register tree afterwards, because the tree
+builder would otherwise clock them from a macro tree well ahead of the
+registers. The clock gates get a tree of their own from the builder as
+well. Each gate is therefore moved onto the register-tree level whose
+arrival, plus the gate's own branch, comes nearest the mean register
+arrival, so that gated and ungated registers arrive together. Clock wires
+are estimated on M5.
+
 Floorplan
 =========
 
@@ -258,6 +279,16 @@ per other macro, 46 mW in all, and the logic about 50 mW at the workload.
 The static drop is held to 2% of the supply on each rail, which at 0.7 V is
 14 mV. The grid has followpins on M1 and M2, straps up to M7 and a mesh of
 M8 and M9 over the whole block, through which the supply enters.
+
+The top level is expected to land one bump of each rail about every 50 um
+in both directions, and the block's M9 straps are its supply pins. The
+drop is therefore analysed with the supply fed at those landings only, one
+on the nearest M9 strap of each rail at each point of a 50 um grid over the
+die (``power.sources`` in the sign-off configuration, written by
+``scripts/power_sources.tcl``), not over every strap, which would show
+almost no drop. Each landing then feeds about 5 mA, and the M8 and M9 mesh
+spreads it with about 6 mV of drop, which leaves about 8 mV for the lower
+straps, the vias and the macros.
 
 Timing budgets
 ==============

@@ -23,28 +23,15 @@ MACRO_MASTERS                  = fakeram_256x128 fakeram7_64x256 fakeram_256x64 
 export ADDITIONAL_LEFS         = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS         = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# --------------------------------------------------------------------------
-# Libraries and corners
-# --------------------------------------------------------------------------
-
-export ASAP7_USE_VT            = RVT LVT
-export CORNER                  = WC
-export CORNERS                 = slow fast
-export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-
-# The platform assigns DONT_USE_CELLS after this file is read, so the list
-# is forced here. DFFHQx4 has no scan equivalent.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+include $(FLOW_DIR)/synth.mk
 
 # --------------------------------------------------------------------------
-# Synthesis
+# Reports
 # --------------------------------------------------------------------------
 
-export SYNTH_HDL_FRONTEND      = slang
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ADDER_MAP_FILE          =
+# Metrics at each stage cost minutes at this size; timing is reported by
+# the project's own scripts and by sign-off
+export SKIP_REPORT_METRICS     = 1
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -66,20 +53,28 @@ export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 # --------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.60
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL         = $(FLOW_DIR)/global_connect.tcl
+export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/global_connect.tcl
 
 # --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
 
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL             = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 10
+export SETUP_MOVE_SEQUENCE     = unbuffer,vt_swap,sizeup,swap,buffer
 export SETUP_SLACK_MARGIN      = 0
 
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 
+export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/rc.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 
@@ -91,16 +86,22 @@ export MAX_ROUTING_LAYER       = M7
 # scripts and constraints that is rewritten only when their content changes
 STAGE_RESULTS                  = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 STAMPS                         = $(WORK_HOME)/stamps
-STAMP_synth                    = $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/config.mk
+STAMP_synth                    = $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/synth.mk
 STAMP_floorplan                = $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl
 STAMP_macros                   = $(FLOW_DIR)/macros.tcl
 STAMP_pdn                      = $(FLOW_DIR)/pdn.tcl
+STAMP_place                    = $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/landing.tcl $(FLOW_DIR)/scan_stitch.tcl \
+                                 $(FLOW_DIR)/place_repair.tcl
+STAMP_cts                      = $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/rc.tcl \
+                                 $(FLOW_DIR)/clock_gates.tcl
 
 ifneq ($(WORK_HOME),)
 $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(STAMPS)/synth.md5
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/macros.md5
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(STAMPS)/pdn.md5
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.md5
+$(STAGE_RESULTS)/4_1_cts.odb: $(STAMPS)/cts.md5
 
 $(STAMPS)/%.md5: stamp_force
 	@mkdir -p $(STAMPS)

@@ -1,0 +1,175 @@
+# ==========================================================================
+# clock_gates.tcl
+# Clock gates moved onto register-tree levels that balance their branches
+# ==========================================================================
+
+# The tree builder drives the clock gates from a short tree of their own,
+# about 300 ps ahead of the registers. Their enables then have little time,
+# and the gated registers arrive anywhere within 120 ps of the others. Each
+# gate is moved onto the register-tree net whose arrival, plus the gate's
+# own branch, comes nearest the mean register arrival, and the tree that
+# fed the gates is removed. Arrivals are taken at the slow corner from
+# placement parasitics.
+global gate_block
+
+set gate_block [ord::get_db_block]
+set gate_dbu   [$gate_block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gate, if any, above a register clock pin
+proc gate_above {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 24} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            return [get_full_name $cell]
+        }
+        set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+        set net [get_nets -of_objects $input]
+    }
+    return ""
+}
+
+# Register arrivals by gate
+array set gate_sum {}
+array set gate_count {}
+set free_sum 0.0
+set free_count 0
+foreach pin [all_registers -clock_pins -clock clk] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+        continue
+    }
+    set gate [gate_above $pin]
+    if {$gate eq ""} {
+        set free_sum [expr {$free_sum + $arrival}]
+        incr free_count
+    } else {
+        if {![info exists gate_count($gate)]} {
+            set gate_sum($gate) 0.0
+            set gate_count($gate) 0
+        }
+        set gate_sum($gate) [expr {$gate_sum($gate) + $arrival}]
+        incr gate_count($gate)
+    }
+}
+if {$free_count == 0 || [array size gate_count] == 0} {
+    error "no ungated or no gated registers found on clk"
+}
+set target [expr {$free_sum / $free_count}]
+
+# Register-tree nets that a gate may join: outputs of the tree's buffers
+set taps {}
+foreach inst [$gate_block getInsts] {
+    if {![string match *_clk_regs [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] $arrival $x $y]
+}
+if {[llength $taps] == 0} {
+    error "no register-tree buffers named *_clk_regs found"
+}
+
+# Each gate onto the nearest-timed tap within reach. The wire from the tap
+# costs about 0.2 ps a micron at the slow corner.
+set old_nets {}
+foreach gate [lsort [array names gate_count]] {
+    set inst  [$gate_block findInst $gate]
+    set clock [$inst findITerm CLK]
+    set gate_arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+    set branch [expr {$gate_sum($gate) / $gate_count($gate) - $gate_arrival}]
+    set wanted [expr {$target - $branch}]
+    lassign [$inst getLocation] gate_x gate_y
+    set best ""
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $gate_dbu}]
+        if {$distance > 120.0} {
+            continue
+        }
+        set error [expr {abs($arrival + 0.2 * $distance - $wanted) + 0.05 * $distance}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $net $error $arrival $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "no register-tree net within 120 um of $gate"
+    }
+    lassign $best net error arrival distance
+    set old [$clock getNet]
+    if {[lsearch -exact $old_nets $old] < 0} {
+        lappend old_nets $old
+    }
+    $clock disconnect
+    $clock connect $net
+    puts [format "GATE %-44s %5d registers  branch %6.1f  was %6.1f  now %6.1f ps on %s (%.0f um)" \
+        $gate $gate_count($gate) $branch $gate_arrival [expr {$arrival + 0.2 * $distance}] \
+        [$net getName] $distance]
+}
+
+# The gates' own tree, now without loads other than the tree builder's
+# dummy loads
+proc gate_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$gate_block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set dummies {}
+        if {$net ne "NULL"} {
+            if {[llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set real 0
+            foreach load [gate_loads $net] {
+                if {[string match clkload* [$load getName]]} {
+                    lappend dummies $load
+                } else {
+                    set real 1
+                }
+            }
+            if {$real} {
+                continue
+            }
+        }
+        foreach dummy $dummies {
+            odb::dbInst_destroy $dummy
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set changed 1
+    }
+}
+puts [format "GATE %d gates moved, %d buffers of their tree removed, register mean %.1f ps" \
+    [array size gate_count] $removed $target]
