@@ -75,6 +75,10 @@ export SETUP_SLACK_MARGIN      = 0
 # --------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/rc.tcl
+# The ASAP7 technology LEF has no antenna rules, and the checks that the
+# repair steps run took over 20 minutes at this size to find nothing
+export SKIP_ANTENNA_REPAIR     = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 

@@ -52,3 +52,55 @@ Failing endpoints                   not read    12
 SLVT share                          0%          0.3%
 Scan chains                         provisional 16 stitched
 =================================== =========== ===========
+
+3. Clock tree
+=============
+
+The tree step (``make cts``, 35 min) took the 20 SRAM clock pins off the
+tree, built it with BUFx12 cells, hung each SRAM on the nearest register
+leaf (3 to 46 um from its driver) and moved the 20 clock gates onto the
+register tree (53 buffers of their own tree removed). Setup repair then
+took the worst slack from -148.6 ps, on the engine gate's enable, to
+-33.8 ps, and hold repair inserted 2,800 buffers for 3,375 endpoints. The
+design has 111,744 cells at 53.6% utilization, 665 of them SLVT (0.6%).
+
+At the slow corner with placement parasitics and propagated clocks, the
+project's timing read::
+
+   wns max -8.60
+   tns max -16.79
+   failing endpoints: 7
+     -8.6  1  temporal_in_tdata[] -> u_back/u_staging/u_port/out_data[]
+     -5.5  4  l2_ready            -> u_back/u_l2_output/u_link/skid_data[]
+
+and at the fast corner the worst hold slack was -42.2 ps. The insertion
+delay of clk is 690.6 to 862.2 ps (mean 740.7) at SS and 390.8 to 505.1 ps at
+FF. ``scripts/port_spread.tcl`` gave::
+
+   PORT SPREAD FAIL clk corner=slow spread=91.7 ps limit=44.4 ps mean=770.5 ps insertion=690.6/740.7/862.2 ps
+   PORT SPREAD FAIL clk corner=fast spread=61.9 ps limit=44.4 ps mean=443.3 ps insertion=390.8/419.7/505.1 ps
+
+The worst port register, ``u_back/u_staging/u_port/out_data[15]``, is 92 ps
+late behind a leaf buffer that drives 88.7 fF at 134 ps of slew, and the
+L-1 and L-2 port registers at the two ends of the block sit 47 ps early and
+56 ps late. The port registers therefore need a tree of their own, balanced
+as one group as the plan asks, and the leaf loads need capping. The scan
+shift check passed on the clock-tree netlist (16 chains, longest 865).
+
+4. Global routing
+=================
+
+The first global route reached zero overflow after its extra iterations,
+with 1.04 m of wire, and its repair left setup at -9.0 ps. The flow's
+antenna step then spent over 35 minutes in ``check_antennas`` on one net
+without ending, and was stopped. The ASAP7 technology LEF has no antenna
+rules, so both antenna repair steps are now skipped. The net was very
+likely ``scan_en``, which the router reported as::
+
+   [WARNING GRT-0281] Net scan_en has a large fanout of 13101 terminals.
+
+The functional SDC holds scan_en at 0, and design repair leaves a constant
+net unbuffered, so the net reaches all 13,080 SE pins from its port. The
+next run opens scan_en and test_mode to design repair after placement.
+For lack of time the global route was then repeated without its repair
+steps (``make route SKIP_INCREMENTAL_REPAIR=1``).

@@ -9,8 +9,11 @@ Implementation runs
 ===================
 
 Every run that decided something is listed in the following table. Timing
-is at the slow corner with placement parasitics and ideal clocks unless the
-record says otherwise, and hold is at the fast corner.
+is at the slow corner with placement parasitics, and with ideal clocks
+before the clock tree, unless the record says otherwise. Hold is at the
+fast corner unless marked SS. The global-route slack is the flow's own,
+after its repair. Run 07 was stopped in placement repair (run 08, section
+1) and has no row. The area column holds cells and taps without macros.
 
 === ===================== =========== ========== ============ ========= ================== ===== =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC   Cell area um2
@@ -20,4 +23,8 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 03  dd6e98c, 4 lanes      placement   -634.4     -33,957      not run   not run            -     13,967
 04  956c3e0, 4 lanes      placement   -188.3     -9,820       not run   not run            -     14,197
 05  e1ad06d, 4 lanes      placement   -283.9     -9,534       not run   not run            -     14,241
+06  e1ad06d, 4 lanes      placement   -217.6     -9,869       not run   not run            -     not read
+08  e1ad06d, 4 lanes      placement   -43.7      -107         5.5 (SS)  not run            -     14,225
+08  e1ad06d, 4 lanes      clock tree  -8.6       -17          -42.2     not run            -     15,154
+08  e1ad06d, 4 lanes      global rt.  -9.0       not read     not read  0                  -     not read
 === ===================== =========== ========== ============ ========= ================== ===== =============
