@@ -73,7 +73,18 @@ project's timing read::
      -8.6  1  temporal_in_tdata[] -> u_back/u_staging/u_port/out_data[]
      -5.5  4  l2_ready            -> u_back/u_l2_output/u_link/skid_data[]
 
-and at the fast corner the worst hold slack was -42.2 ps. The insertion
+and at the fast corner 510 endpoints missed hold, all from input ports
+into their port registers::
+
+   -42.1 temporal_in_tdata[15] -> u_back/u_staging/u_port/out_data[15]
+   -24.4 temporal_in_tdata[112] -> u_back/u_staging/u_port/out_data[112]
+   -23.2 base_tdata[50] -> u_front/u_base_fifo/u_skid/out_data[50]
+
+The input budgets count from the mean register arrival, so every port
+register that the tree clocks late loses that much hold. The flow's hold
+repair, with both corners in one session, reported these as repaired
+within 11.6 ps, which a session with the fast corner alone does not
+confirm. The insertion
 delay of clk is 690.6 to 862.2 ps (mean 740.7) at SS and 390.8 to 505.1 ps at
 FF. ``scripts/port_spread.tcl`` gave::
 
@@ -104,3 +115,26 @@ net unbuffered, so the net reaches all 13,080 SE pins from its port. The
 next run opens scan_en and test_mode to design repair after placement.
 For lack of time the global route was then repeated without its repair
 steps (``make route SKIP_INCREMENTAL_REPAIR=1``).
+
+5. Detailed routing
+===================
+
+Detailed routing started at 01:56 on twelve threads and used about 28 GB.
+Its first pass had reached 40% after 14 minutes, with 7,442 violations at
+that point. It had not finished when this record was written, so the run
+has no routed database, GDS or sign-off run yet.
+
+6. Changes for the next run
+===========================
+
+``flow/resize_pre.tcl`` opens scan_en and test_mode to design repair after
+placement. On the global placement of this run it gave scan_en a buffer
+tree, with 14 loads left on the port's net. The antenna steps are skipped.
+Commit ``44aa0f5`` holds both and went through ``.ci/run`` in a fresh
+clone, but has not been taken past placement.
+
+7. Not checked
+==============
+
+Timing after the clock tree was read with placement parasitics only. The
+shift mode was not timed. Nothing after global routing was measured.
