@@ -54,7 +54,6 @@ export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 
 export PLACE_DENSITY           = 0.60
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_post.tcl
-export PRE_RESIZE_TCL          = $(FLOW_DIR)/resize_pre.tcl
 export POST_RESIZE_TCL         = $(FLOW_DIR)/global_connect.tcl
 export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/global_connect.tcl
@@ -96,7 +95,7 @@ STAMP_floorplan                = $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap
 STAMP_macros                   = $(FLOW_DIR)/macros.tcl
 STAMP_pdn                      = $(FLOW_DIR)/pdn.tcl
 STAMP_place                    = $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/landing.tcl $(FLOW_DIR)/scan_stitch.tcl \
-                                 $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/resize_pre.tcl
+                                 $(FLOW_DIR)/place_repair.tcl
 STAMP_cts                      = $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/rc.tcl \
                                  $(FLOW_DIR)/clock_gates.tcl
 

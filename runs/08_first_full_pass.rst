@@ -127,11 +127,20 @@ has no routed database, GDS or sign-off run yet.
 6. Changes for the next run
 ===========================
 
-``flow/resize_pre.tcl`` opens scan_en and test_mode to design repair after
-placement. On the global placement of this run it gave scan_en a buffer
-tree, with 14 loads left on the port's net. The antenna steps are skipped.
-Commit ``44aa0f5`` holds both and went through ``.ci/run`` in a fresh
-clone, but has not been taken past placement.
+The antenna steps are skipped from now on. A hook that opened scan_en and
+test_mode to design repair after placement gave scan_en a buffer tree on
+the global placement of this run, but in a full ``.ci/run`` of the flow
+(commit ``44aa0f5``) the scan trace failed on the placed netlist::
+
+   TRACE ERROR SE of \u_back/u_candidates/read_bank_q[0]$_DFFE_PP_ comes from too deep, not scan_en
+
+because repair had left a buffer whose input and output are the same net::
+
+   BUFx16f_ASAP7_75t_R load_slew24787 (.A(net24773),
+    .Y(net24773));
+
+The hook was withdrawn (commit ``d1df3a4``), and scan_en stays unbuffered
+until a buffer tree is built for it some other way.
 
 7. Not checked
 ==============
