@@ -119,10 +119,24 @@ steps (``make route SKIP_INCREMENTAL_REPAIR=1``).
 5. Detailed routing
 ===================
 
-Detailed routing started at 01:56 on twelve threads and used about 28 GB.
-Its first pass had reached 40% after 14 minutes, with 7,442 violations at
-that point. It had not finished when this record was written, so the run
-has no routed database, GDS or sign-off run yet.
+Detailed routing started at 01:56 on twelve threads. Its first pass took
+50 min and 36.6 GB at its peak, and left 36,240 violations, most of them on
+M2 and M3::
+
+   [INFO DRT-0199]   Number of violations = 36240.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   1739      0    267      0    126
+   Metal Spacing       27      0    740      0   1459      0    248
+   Short                0      2   2815     87    628     21    399
+   eolKeepOut           0      0  10407      0   1048      0    795
+   Total wire length = 860574 um.
+
+The second pass had brought the count to 26,131 at 30% when this record
+was written. The run then had no routed database, GDS or sign-off run. At
+this rate detailed routing alone takes well over two hours, so the next run
+needs the routing resource on M2 and M3 eased (global-route layer
+adjustments, or a lower placement density in the crowded zones) before it
+is started again.
 
 6. Changes for the next run
 ===========================

@@ -26,5 +26,5 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 06  e1ad06d, 4 lanes      placement   -217.6     -9,869       not run   not run            -     not read
 08  e1ad06d, 4 lanes      placement   -43.7      -107         5.5 (SS)  not run            -     14,225
 08  e1ad06d, 4 lanes      clock tree  -8.6       -17          -42.1     not run            -     15,154
-08  e1ad06d, 4 lanes      global rt.  -9.0       not read     not read  0                  -     not read
+08  e1ad06d, 4 lanes      global rt.  -9.0       not read     not read  0                  36,240 not read
 === ===================== =========== ========== ============ ========= ================== ===== =============
