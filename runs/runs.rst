@@ -14,17 +14,19 @@ before the clock tree, unless the record says otherwise. Hold is at the
 fast corner unless marked SS. The global-route slack is the flow's own,
 after its repair. Run 07 was stopped in placement repair (run 08, section
 1) and has no row. The area column holds cells and taps without macros.
+The DRC figure of run 08 is the detailed router's count after its first
+pass, which the run did not get past.
 
-=== ===================== =========== ========== ============ ========= ================== ===== =============
-Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC   Cell area um2
-=== ===================== =========== ========== ============ ========= ================== ===== =============
-01  before c08fc63, 8 ln  synthesis   not run    not run      not run   not run            -     16,181
-02  d2351f8, 4 lanes      placement   -595.7     -58,000      -1.55     1.49% tiles (est.) -     16,918
-03  dd6e98c, 4 lanes      placement   -634.4     -33,957      not run   not run            -     13,967
-04  956c3e0, 4 lanes      placement   -188.3     -9,820       not run   not run            -     14,197
-05  e1ad06d, 4 lanes      placement   -283.9     -9,534       not run   not run            -     14,241
-06  e1ad06d, 4 lanes      placement   -217.6     -9,869       not run   not run            -     not read
-08  e1ad06d, 4 lanes      placement   -43.7      -107         5.5 (SS)  not run            -     14,225
-08  e1ad06d, 4 lanes      clock tree  -8.6       -17          -42.1     not run            -     15,154
-08  e1ad06d, 4 lanes      global rt.  -9.0       not read     not read  0                  36,240 not read
-=== ===================== =========== ========== ============ ========= ================== ===== =============
+=== ===================== =========== ========== ============ ========= ================== ======= =============
+Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
+=== ===================== =========== ========== ============ ========= ================== ======= =============
+01  before c08fc63, 8 ln  synthesis   not run    not run      not run   not run            -       16,181
+02  d2351f8, 4 lanes      placement   -595.7     -58,000      -1.55     1.49% tiles (est.) -       16,918
+03  dd6e98c, 4 lanes      placement   -634.4     -33,957      not run   not run            -       13,967
+04  956c3e0, 4 lanes      placement   -188.3     -9,820       not run   not run            -       14,197
+05  e1ad06d, 4 lanes      placement   -283.9     -9,534       not run   not run            -       14,241
+06  e1ad06d, 4 lanes      placement   -217.6     -9,869       not run   not run            -       not read
+08  e1ad06d, 4 lanes      placement   -43.7      -107         5.5 (SS)  not run            -       14,225
+08  e1ad06d, 4 lanes      clock tree  -8.6       -17          -42.1     not run            -       15,154
+08  e1ad06d, 4 lanes      global rt.  -9.0       not read     not read  0                  36,240  not read
+=== ===================== =========== ========== ============ ========= ================== ======= =============
