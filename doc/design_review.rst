@@ -8,11 +8,14 @@
 Geoduck-RES design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who were given only the requirements and the plan. Each finding was
-shown with a failing case, and the plan was fixed before the specification
-was written. Findings DR-11 to DR-13 were found later, while the interface
-specification was written, and were fixed in the specification and the plan.
+Each finding is stated as a failing case of the plan. Findings DR-1 to DR-10 came
+from a check of the plan against the requirements before any design work,
+and the plan was fixed before the specification was written. Findings DR-11
+to DR-13 were found while the interface specification was written, and were
+fixed in the specification and the plan. Findings from DR-14 on came from a
+second check of the architecture plan against the requirements after the
+design was built. Each of them was tested on the design by the check that
+its last column names.
 
 The findings are listed in the following table. Runs are the testbench runs
 of ``tb/README.rst``, named by their ``+test`` argument.
@@ -146,3 +149,50 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        columns after its own read. The left context of the rows above is
        kept in registers.
      - runs ``narrow`` and ``workload``.
+   * - DR-14
+     - The architecture plan (section 4) stalls the whole pipeline as one
+       unit. The L-1 stage, 180 to 485 um west of the L-2 stage, must then
+       stop in the cycle in which the L-2 stage does, on a signal with a
+       fanout of thousands of flops. A register on it lets one or two
+       beats run into the stopped stage, and without one it misses timing.
+     - high
+     - Nothing stalls after the source gate. Every wait is tested there, a
+       source ring write that meets a read waits in a hold register, and
+       each output ready acts only on its own output buffer. Only the
+       credit pulses cross the block, each from a register to a counter at
+       the gate.
+     - The placed database of the current RTL, read at SS with ideal
+       clocks: the gate's take reaches 1,178 endpoints within x = 24 to
+       124 um, the output readies reach only the east 130 um, and the
+       credits cross 241 to 411 um with 63 to 178 ps of slack. Runs
+       ``l2_backpressure``, ``l1_backpressure``, ``temporal_backpressure``
+       and the pacing check of every run.
+   * - DR-15
+     - The credits of a source beat leave out the temporal stream. When a
+       tile's last temporal beat arrives 100 cycles after its last source
+       beat, the L-2 stage waits at block (7,7) and the first L-2 beat
+       leaves about 100 cycles after the last source beat, against 34. A
+       bench that keeps the temporal stream ahead of the source misses it.
+     - high
+     - The source beat that completes a core block is taken only with that
+       block's temporal beats staged (DR-3), and the last beat of a tile is
+       accepted at the port only when it can be taken, so the wait falls
+       before the latency interval. The specification says so in its
+       latency section.
+     - Run ``late_temporal``: the source beat that completes each tile's
+       last block waits 106 cycles, and the worst latency is 28 cycles.
+       The pacing check of every run.
+   * - DR-16
+     - At 8 lanes a tile's 128 L-2 beats fill 128 of its 162 input cycles.
+       With the latency at its limit of 34 cycles, the temporal out link
+       and the credit return start tile n + 2 near cycle 333 instead of
+       324, which gives a lane efficiency of 0.973 against 0.985, and the
+       last-beat rule binds as well.
+     - medium
+     - ``LANES`` is 4 and the back end sends one L-2 beat every two cycles,
+       so a tile's L-2 beats fill 256 of its 324 input cycles. The tile
+       credits keep 36 cycles of margin at full rate, against the 4 cycles
+       that the latency can still grow and 4 for registers on the credit
+       returns.
+     - Run ``held_outputs``: the last output beats of tile k are held 2k
+       cycles, and the margin is 36 cycles, with 8 needed.

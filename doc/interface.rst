@@ -144,17 +144,24 @@ sequence of beats in coded order across tiles, and ``temporal_in_tlast`` is
 not read.
 
 The three input streams are independent, and each must be able to deliver a
-tile's beats without waiting for another stream to complete that tile. The
-engine paces them as follows.
+tile's beats without waiting for another stream to complete that tile.
+Source beats enter a port buffer of two beats, and the engine takes a beat
+from it only when all of the following hold. A beat of another stream has
+arrived or left when it was accepted on its link in an earlier cycle.
 
-* A source beat is accepted only when the base block under it has arrived,
-  when the temporal beats of every core block that it completes have
-  arrived, and when the engine has room downstream for everything that the
-  beat produces.
-* The first source beat of tile n is accepted only when tile n - 2 has left
-  on the L-2 and temporal out links.
-* The last source beat of tile n is accepted only when every L-2 beat of the
-  earlier tiles has been accepted.
+* The base block under the beat has arrived.
+* The temporal beats of every core block that the beat completes have
+  arrived.
+* The engine has room downstream for everything that the beat produces.
+* For the first beat of tile n, tile n - 2 has left on the L-2 and temporal
+  out links.
+* For the last beat of tile n, every L-2 beat of the earlier tiles has left.
+
+Source beat k is accepted only when beat k - 2 has been taken, so the
+conditions of beat k - 2 hold when beat k is accepted. The last beat of a
+tile is accepted only when its own conditions hold, so that the decision
+latency never includes a wait for them. The following rules also apply.
+
 * The base stream may run up to 256 beats (three tiles and 13 beats) ahead
   of the source stream, and the temporal in stream up to 256 beats ahead of
   the L-2 stage, which consumes a block's two temporal beats when it codes
@@ -191,8 +198,10 @@ Latency
 The decision latency of a tile is the number of ``clk`` cycles from the cycle
 in which its last source beat is accepted to the first cycle in which
 ``l2_valid`` is high with the tile's first L-2 beat. With ``l2_ready`` high
-over that interval it is at most 34 cycles. ``l2_refresh`` is valid with
-every L-2 beat and constant over the tile.
+over that interval it is at most 34 cycles. Base or temporal beats that
+arrive late hold the last source beat at the port (section 3.3), so they
+delay the start of the interval and never lengthen it. ``l2_refresh`` is
+valid with every L-2 beat and constant over the tile.
 
 Arithmetic
 ==========

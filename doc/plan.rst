@@ -78,8 +78,8 @@ test and clocking     ``reset_sync``         reset synchronizers, ``clock_gate``
 Pacing
 ------
 
-Nothing stalls once a source beat has been accepted. Every later step runs a
-fixed number of cycles behind the beat, so the engine is paced at one place,
+Nothing stalls once the source gate has taken a beat. Every later step runs
+a fixed number of cycles behind the beat, so the engine is paced at one place,
 the source gate in the plane sequencer, which holds a beat until every
 resource that it will use is free:
 
@@ -99,6 +99,17 @@ from the plane's height (design review DR-11). The output links are the
 only places where back-pressure acts after the gate: the L-1 buffer and the
 L-2 output buffer are sized for everything in flight, and TOUT holds a whole
 tile.
+
+The gate and the enables that it drives lie in the input zone, and each
+output ready acts only on its own output stage, so no stall crosses the
+block. Only the credits do, from the TIN write, the L-2 link and the temporal
+out link back to the gate. Each is a one-cycle pulse from a register into a
+counter at the gate, so a register added on the way delays the gate by a
+cycle and changes nothing else. They cross 241 to 411 um in one cycle and
+meet timing after placement, so they were left without a pipeline register.
+At full rate the tile credits keep 36 cycles of margin, enough for the
+latency to grow to its limit and for registers on the credit returns without
+slowing the source (design review DR-16).
 
 Schedule within a tile
 ----------------------

@@ -281,6 +281,7 @@ module geoduck_res_tb;
     int inject_source_last        = -1;
     int inject_base_last          = -1;
     int inject_order_beat         = -1;
+    int temporal_in_limit;
 
     logic [131:0] source_beat;
     logic [67:0]  base_beat;
@@ -322,7 +323,7 @@ module geoduck_res_tb;
         .clk           (clk),
         .restart       (source_restart),
         .count         (temporal_in_count),
-        .limit         (temporal_in_count),
+        .limit         (temporal_in_limit),
         .valid_percent (temporal_in_valid_percent),
         .gap_per_mille (gap_per_mille),
         .gap_max       (temporal_in_gap),
@@ -381,7 +382,9 @@ module geoduck_res_tb;
     end
 
     // Output checkers
-    logic l2_force_ready = 1'b0;
+    logic l2_force_ready    = 1'b0;
+    logic l2_hold           = 1'b0;
+    logic temporal_out_hold = 1'b0;
     int   l1_received;
     int   l2_received;
     int   temporal_out_received;
@@ -395,6 +398,7 @@ module geoduck_res_tb;
         .stall_at      (l1_stall_at),
         .stall_length  (l1_stall),
         .force_ready   (1'b0),
+        .hold          (1'b0),
         .valid         (l1_valid),
         .beat          ({3'b000, l1_last, l1_data}),
         .ready         (l1_ready),
@@ -411,6 +415,7 @@ module geoduck_res_tb;
         .stall_at      (0),
         .stall_length  (0),
         .force_ready   (l2_force_ready),
+        .hold          (l2_hold),
         .valid         (l2_valid),
         .beat          ({2'b00, l2_refresh, l2_last, l2_data}),
         .ready         (l2_ready),
@@ -427,6 +432,7 @@ module geoduck_res_tb;
         .stall_at      (temporal_out_stall_at),
         .stall_length  (temporal_out_stall),
         .force_ready   (1'b0),
+        .hold          (temporal_out_hold),
         .valid         (temporal_out_tvalid),
         .beat          ({3'b000, temporal_out_tlast, temporal_out_tdata}),
         .ready         (temporal_out_tready),
@@ -509,6 +515,183 @@ module geoduck_res_tb;
                               && started < tile_count;
         end
     end
+
+    // ======================================================================
+    // Pacing
+    // ======================================================================
+
+    // Every source handshake is checked against the pacing rules of the
+    // specification, with the beats that the other links took in earlier
+    // cycles. The port buffer lets beat k in once beat k - 2 has been
+    // taken, so the rules are those of beat k - 2, except for the last beat
+    // of a tile, which must meet its own.
+    longint first_beat_cycle [0:8191];
+    int     source_tiles_started = 0;
+
+    // Core blocks of a tile completed up to and including a source beat
+    function automatic int cores_completed(input int beat, input int rows);
+        automatic int block_row    = beat / 2 / 9;
+        automatic int block_column = beat / 2 % 9;
+        automatic int whole_rows   = block_row - 1 < rows ? block_row - 1 : rows;
+        automatic int count        = whole_rows > 0 ? 8 * whole_rows : 0;
+        if (block_row >= 1 && block_row <= rows && block_column >= 1)
+            count += beat % 2 == 1 ? block_column : block_column - 1;
+        return count;
+    endfunction
+
+    task automatic check_pacing(input int index);
+        automatic int tile     = index / SOURCE_BEATS;
+        automatic int beat     = index % SOURCE_BEATS;
+        automatic int base     = tile * BASE_BEATS + beat / 2 + 1;
+        automatic int temporal = l2_tile_start[tile] + 2 * cores_completed(beat, tiles[tile][15:8]);
+        automatic string taken = $sformatf("source beat %0d taken with the rules of beat %0d", source_index, index);
+
+        if (base_index < base)
+            error($sformatf("%s: %0d base beats, %0d needed", taken, base_index, base));
+        if (temporal_in_index < temporal)
+            error($sformatf("%s: %0d temporal beats, %0d needed", taken, temporal_in_index, temporal));
+        if (beat == 0 && tile >= 2 && (l2_received < l2_tile_start[tile - 1] || temporal_out_received < l2_tile_start[tile - 1]))
+            error($sformatf("%s: tile %0d had not left (L-2 %0d, temporal out %0d, %0d needed)", taken, tile - 2,
+                            l2_received, temporal_out_received, l2_tile_start[tile - 1]));
+        if (beat == SOURCE_BEATS - 1 && l2_received < l2_tile_start[tile])
+            error($sformatf("%s: %0d L-2 beats, %0d needed", taken, l2_received, l2_tile_start[tile]));
+    endtask
+
+    always @(posedge clk) begin
+        if (source_restart) begin
+            source_tiles_started <= 0;
+        end else if (!sink_flush && source_tvalid && source_tready && source_index < source_count) begin
+            if (source_index % SOURCE_BEATS == SOURCE_BEATS - 1)
+                check_pacing(source_index);
+            else if (source_index >= 2)
+                check_pacing(source_index - 2);
+
+            if (source_index % SOURCE_BEATS == 0) begin
+                first_beat_cycle[source_index / SOURCE_BEATS] = cycle;
+                source_tiles_started <= source_index / SOURCE_BEATS + 1;
+            end
+        end
+    end
+
+    // ======================================================================
+    // Late temporal input
+    // ======================================================================
+
+    // In the late temporal run, the two temporal beats of the last coded
+    // block of each tile are offered only after the source beat that
+    // completes that block has been offered for temporal_hold cycles. Every
+    // other temporal beat is offered as early as the engine takes it.
+    int     temporal_hold     = 0;
+    int     temporal_released = 0;
+    logic   late_offered      = 1'b0;
+    longint late_offer_cycle  = 0;
+    int     late_tiles        = 0;
+    int     late_wait_min     = 0;
+    int     late_wait_max     = 0;
+
+    function automatic int last_core_beat(input int tile);
+        return tile * SOURCE_BEATS + 18 * tiles[tile][15:8] + 17;
+    endfunction
+
+    always_comb begin
+        if (temporal_hold == 0 || temporal_released >= tile_count)
+            temporal_in_limit = temporal_in_count;
+        else
+            temporal_in_limit = l2_tile_start[temporal_released + 1] - 2;
+    end
+
+    always @(posedge clk) begin
+        if (source_restart) begin
+            temporal_released <= 0;
+            late_offered      <= 1'b0;
+        end else if (temporal_hold > 0 && temporal_released < tile_count) begin
+            if (!late_offered && source_tvalid && source_index == last_core_beat(temporal_released)) begin
+                late_offered     <= 1'b1;
+                late_offer_cycle <= cycle;
+            end
+            if (late_offered && cycle - late_offer_cycle >= temporal_hold) begin
+                temporal_released <= temporal_released + 1;
+                late_offered      <= 1'b0;
+            end
+        end
+    end
+
+    // Wait of the source beat from its first offer to its handshake
+    always @(posedge clk) begin
+        if (temporal_hold > 0 && !source_restart && source_tvalid && source_tready
+            && source_index == last_core_beat(source_index / SOURCE_BEATS)) begin
+            automatic int waited = int'(cycle - late_offer_cycle);
+            if (late_tiles == 0 || waited < late_wait_min)
+                late_wait_min = waited;
+            if (late_tiles == 0 || waited > late_wait_max)
+                late_wait_max = waited;
+            late_tiles++;
+        end
+    end
+
+    // ======================================================================
+    // Held output beats
+    // ======================================================================
+
+    // In the held outputs run, the last L-2 and temporal out beats of tile
+    // k are held back k * output_hold_step cycles after they are first
+    // offered, as a longer pipeline would delay them. The largest hold that
+    // leaves the source pace unchanged must cover the cycles that the
+    // latency may still grow, and CREDIT_REGISTERS more for registers that
+    // timing closure may add on the credit returns.
+    localparam int CREDIT_REGISTERS = 4;
+
+    int output_hold_step         = 0;
+    int l2_held_cycles           = 0;
+    int temporal_out_held_cycles = 0;
+
+    function automatic int output_hold(input int beat);
+        for (int k = 0; k < tile_count; k++)
+            if (beat == l2_tile_start[k + 1] - 1)
+                return k * output_hold_step;
+        return 0;
+    endfunction
+
+    // The holds are formed from the beat that the link offers next
+    always @(posedge clk) begin
+        if (sink_flush || output_hold_step == 0) begin
+            l2_hold                  <= 1'b0;
+            temporal_out_hold        <= 1'b0;
+            l2_held_cycles           <= 0;
+            temporal_out_held_cycles <= 0;
+        end else begin
+            automatic logic l2_taken        = l2_valid && l2_ready;
+            automatic logic temporal_taken  = temporal_out_tvalid && temporal_out_tready;
+            automatic int   l2_cycles       = l2_taken ? 0 : l2_held_cycles + int'(l2_valid && l2_hold);
+            automatic int   temporal_cycles = temporal_taken ? 0
+                                            : temporal_out_held_cycles + int'(temporal_out_tvalid && temporal_out_hold);
+
+            l2_held_cycles           <= l2_cycles;
+            temporal_out_held_cycles <= temporal_cycles;
+            l2_hold                  <= l2_cycles < output_hold(l2_received + int'(l2_taken));
+            temporal_out_hold        <= temporal_cycles < output_hold(temporal_out_received + int'(temporal_taken));
+        end
+    end
+
+    // A hold on tile k can slow the first beat of tile k + 2 and the last
+    // beat of tile k + 1, both in the interval from the first beat of tile
+    // k + 1 to that of tile k + 2. The first interval longer than a tile's
+    // beats at full rate names the first hold that slowed the source.
+    task automatic report_output_hold();
+        automatic int period = SOURCE_BEATS * 8 / LANES;
+        automatic int margin = -1;
+        automatic int limit  = LATENCY_MAX - worst_latency + CREDIT_REGISTERS;
+        for (int m = 1; m + 1 < source_tiles_started && margin < 0; m++)
+            if (first_beat_cycle[m + 1] - first_beat_cycle[m] > period)
+                margin = m >= 2 ? (m - 2) * output_hold_step : 0;
+        if (margin < 0) begin
+            margin = (source_tiles_started - 3) * output_hold_step;
+            $display("BENCH NOTE no hold slowed the source, the margin is at least %0d cycles", margin);
+        end
+        $display("FIGURE output_hold_margin_cycles %0d", margin);
+        if (margin < limit)
+            error($sformatf("output hold margin %0d cycles, %0d needed", margin, limit));
+    endtask
 
     // ======================================================================
     // Core reset window
@@ -1127,6 +1310,8 @@ module geoduck_res_tb;
                 burst_max                  = 12;
                 scramble                   = 1'b1;
             end
+            "late_temporal": temporal_hold = 100;
+            "held_outputs": output_hold_step = 2;
             "narrow", "extremes", "short": begin
                 source_valid_percent       = 90;
                 base_valid_percent         = 90;
@@ -1200,6 +1385,18 @@ module geoduck_res_tb;
             if (rate < 0.985 * LANES)
                 error($sformatf("samples_per_cycle %0.3f below %0.3f", rate, 0.985 * LANES));
         end
+        if (temporal_hold > 0) begin
+            if (late_tiles == 0)
+                error("no source beat waited for late temporal beats");
+            else
+                $display("BENCH NOTE %0d source beats waited %0d to %0d cycles for their temporal beats", late_tiles,
+                         late_wait_min, late_wait_max);
+            if (late_tiles > 0 && late_wait_min <= temporal_hold)
+                error($sformatf("a source beat was taken %0d cycles after it was offered, before its temporal beats",
+                                late_wait_min));
+        end
+        if (output_hold_step > 0)
+            report_output_hold();
         $display("FIGURE cycles %0d", cycle);
         errors = total_errors();
         if (errors == 0)

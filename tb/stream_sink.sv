@@ -18,6 +18,7 @@ module stream_sink #(
     input  int               stall_at,
     input  int               stall_length,
     input  logic             force_ready,
+    input  logic             hold,
     input  logic             valid,
     input  logic [WIDTH-1:0] beat,
     output logic             ready,
@@ -26,6 +27,7 @@ module stream_sink #(
 );
 
     logic [WIDTH-1:0] beats [0:8191];
+    logic             ready_pattern;
     logic             held;
     logic [WIDTH-1:0] held_beat;
     logic             burst_level;
@@ -47,15 +49,15 @@ module stream_sink #(
     end
 
     initial begin
-        ready       = 1'b0;
-        received    = 0;
-        errors      = 0;
-        held        = 1'b0;
-        held_beat   = '0;
-        burst_level = 1'b1;
-        burst_left  = 0;
-        stall_left  = 0;
-        stall_done  = 1'b0;
+        ready_pattern = 1'b0;
+        received      = 0;
+        errors        = 0;
+        held          = 1'b0;
+        held_beat     = '0;
+        burst_level   = 1'b1;
+        burst_left    = 0;
+        stall_left    = 0;
+        stall_done    = 1'b0;
     end
 
     task automatic report(input string text);
@@ -90,6 +92,9 @@ module stream_sink #(
 
     // Ready pattern
     // Bursts of random length and level, with one long stall at a given beat.
+    // hold takes ready low at once, for beats that the bench keeps back.
+    assign ready = ready_pattern & ~hold;
+
     always @(posedge clk) begin
         if (flush) begin
             stall_left <= 0;
@@ -97,22 +102,22 @@ module stream_sink #(
         end
 
         if (force_ready) begin
-            ready <= 1'b1;
+            ready_pattern <= 1'b1;
         end else if (stall_left > 0) begin
-            ready      <= 1'b0;
-            stall_left <= stall_left - 1;
+            ready_pattern <= 1'b0;
+            stall_left    <= stall_left - 1;
         end else if (!flush && !stall_done && stall_length > 0 && received >= stall_at) begin
-            ready      <= 1'b0;
-            stall_left <= stall_length - 1;
-            stall_done <= 1'b1;
+            ready_pattern <= 1'b0;
+            stall_left    <= stall_length - 1;
+            stall_done    <= 1'b1;
         end else if (burst_left > 0) begin
-            ready      <= burst_level;
-            burst_left <= burst_left - 1;
+            ready_pattern <= burst_level;
+            burst_left    <= burst_left - 1;
         end else begin
             automatic logic level = $urandom_range(99) < ready_percent;
-            ready       <= level;
-            burst_level <= level;
-            burst_left  <= $urandom_range(burst_max > 1 ? burst_max - 1 : 0);
+            ready_pattern <= level;
+            burst_level   <= level;
+            burst_left    <= $urandom_range(burst_max > 1 ? burst_max - 1 : 0);
         end
     end
 
