@@ -8,11 +8,12 @@
 Geoduck-RES design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who were given only the requirements and the plan. Each finding was
-shown with a failing case, and the plan was fixed before the specification
-was written. Findings DR-11 to DR-13 were found later, while the interface
-specification was written, and were fixed in the specification and the plan.
+Each finding is a case in which the plan fails against the requirements.
+DR-1 to DR-10 were fixed in the plan before the specification was written,
+and DR-11 to DR-13 were fixed in the specification and the plan while the
+specification was written. The later findings were each checked on the
+design with the run or assertion given in the table, and fixed in the
+specification, the plan or the RTL as the table states.
 
 The findings are listed in the following table. Runs are the testbench runs
 of ``tb/README.rst``, named by their ``+test`` argument.
@@ -146,3 +147,35 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        columns after its own read. The left context of the rows above is
        kept in registers.
      - runs ``narrow`` and ``workload``.
+   * - DR-17
+     - The plan gives only a minimum length for ``rst_n``. After ``rst_n``
+       alone the engine has dropped every staged beat, but a fabric that
+       carries on where it stopped (source in mid-tile, base and temporal
+       in a tile or more ahead) has its next beats taken as the start of a
+       tile, and the three streams are paired from different tiles. Only
+       the source stream has a plane mark to realign by.
+     - medium
+     - The specification requires ``rst_n`` alone to go with a restart of
+       the fabric and the output receivers. All three input streams start
+       again at the first tile of one plane once the registers are written
+       again, and partial output tiles are discarded. The reference model
+       codes from that plane as from a fresh start. The RTL was not changed.
+     - run ``core_reset`` (reset with the source at beat 57 of tile 4 and
+       base and temporal in at the end of the case, then a restart at the
+       Cb plane); the model test of a restart.
+   * - DR-18
+     - The plan gives every flop outside the synchronizers a synchronous
+       reset. A ``reg_rst_n`` that takes effect while the clk side holds
+       the synchronized request of a write would clear the address and
+       data under it, so that zero is written to address 0, or a mixture of
+       old and cleared bits to some register.
+     - medium
+     - The hold registers of the crossing have no reset and are loaded only
+       for a new request, after the clk side has dropped the acknowledge of
+       the last one, which the RTL already did. The specification states
+       that such an access is carried out whole or not at all, and that
+       both clocks run while either reset is low.
+     - run ``reset_sweep`` (``reg_rst_n`` in 0.25 ns steps across the rise
+       of ``rst_n`` with a write waiting); an assertion in the register
+       file that the access does not change while the synchronized request
+       is high.

@@ -34,8 +34,16 @@ Clock       Period     Use
 =========== ========== =============================================
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs with the
-minimum low times of ``doc/interface.rst`` section 6. Both clocks must run
-while their reset is low.
+minimum low times of the interface specification, section 6. Both clocks
+must run while either reset is low.
+
+The block keeps no position in its streams over ``rst_n``. When ``rst_n``
+is applied without a reset of the DMA fabric, the fabric must still drop
+its partly sent tiles and restart the source, base and temporal in streams
+together at the first tile of a plane, and the receivers of the L-1, L-2
+and temporal out links must discard their partial tiles. Software writes
+the registers again and sets ``CTRL.ENABLE`` after the fabric has
+restarted.
 
 Port budgets
 ============

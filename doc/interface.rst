@@ -383,7 +383,9 @@ Resets
 Both resets are asynchronous active-low inputs. Each is synchronized into
 its own domain by a two-stage reset synchronizer and registered once more in
 each unit, so it takes effect two to four cycles after the pin changes, and every flip-flop of the domain is
-reset synchronously. The domain's clock must run while its reset is low.
+reset synchronously. The only exceptions are the registers that hold the
+address, data and read data of a register access while it crosses between
+the domains. Both clocks must run while either reset is low.
 The minimum lengths are given in the following table.
 
 ============= ======================================== =============================================
@@ -406,10 +408,31 @@ the access was carried out after the reset. If it rises earlier, the access
 was carried out before the reset, which may have undone it, and a read
 returns the value from before the reset.
 
+The engine keeps no position in the streams over ``rst_n``, and only the
+source stream marks a plane start, so ``rst_n`` applied alone must go with a
+restart of the DMA fabric and of the three output receivers:
+
+* the fabric drops every beat that it offered or sent before the reset and
+  restarts the source, base and temporal in streams together at the first
+  beat of the first tile of one plane, normally the plane that the reset
+  interrupted,
+* the temporal in stream of that plane carries the same values as before
+  the reset, and never temporal out tiles that the engine sent before it,
+* the receivers discard every partial tile on the L-1, L-2 and temporal out
+  links, and the tiles coded after the reset replace those of the same
+  plane sent before it.
+
+Since ``CTRL.ENABLE`` is 0 after the reset, no input is taken until the
+registers of that plane have been written again and ``ENABLE`` set, and the
+fabric must have restarted by then. The tiles that follow are coded exactly
+as they would have been without the reset.
+
 From the fourth ``reg_clk`` cycle after ``reg_rst_n`` falls until it rises,
 ``reg_ack`` is low and requests are not taken. An access in progress when
 ``reg_rst_n`` falls is abandoned, and it may or may not have been carried
-out in the clk domain. An acknowledge that was already crossing can still
+out in the clk domain. Wherever in the access the reset falls, the access
+is carried out whole or not at all, and never writes another register or a
+mixture of old and new bits. An acknowledge that was already crossing can still
 raise ``reg_ack`` in the first three cycles after the fall. The clk-domain
 registers keep their values. A request raised in the first cycle after
 ``reg_rst_n`` rises is acknowledged within eight ``reg_clk`` cycles.

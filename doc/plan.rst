@@ -210,6 +210,14 @@ asynchronous reset, every flop is reset synchronously, and each unit
 registers its reset once more to start a local reset tree. In test mode the
 synchronizers are bypassed.
 
+The hold registers of the register crossing are the exception. The address,
+data and write enable are loaded only for a new request, once the clk side
+has dropped the acknowledge of the last one, and no reset touches them, so
+that a ``reg_rst_n`` cannot change an access that the clk side is taking
+(design review DR-18). The engine keeps no stream position over ``rst_n``,
+so the fabric restarts all three input streams at the first tile of a plane
+after a core reset alone (design review DR-17).
+
 Test
 ====
 

@@ -431,11 +431,13 @@ def code_plane(plane, index):
                        l2_levels, temporal_out)
 
 
-def run_engine(planes):
+# After rst_n every input stream restarts at the first tile of a plane, here
+# planes[first], and nothing staged before the reset reaches an output
+def run_engine(planes, first=0):
     streams = Streams()
     results = []
-    for index, plane in enumerate(planes):
-        result = code_plane(plane, index)
+    for index in range(first, len(planes)):
+        result = code_plane(planes[index], index)
         streams.extend(result.streams)
         results.append(result)
     return streams, results

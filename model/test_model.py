@@ -193,6 +193,31 @@ def test_widest_plane():
     raise AssertionError("a plane wider than 7,680 samples was accepted")
 
 
+# --------------------------------------------------------------------------
+# Restart after a core reset
+# --------------------------------------------------------------------------
+
+def test_restart_at_plane_start():
+    rng = np.random.default_rng(11)
+    planes = []
+    for kind, width, height in ((model.LUMA, 64, 40), (model.CB, 32, 20), (model.CR, 32, 20)):
+        source = rng.integers(0, 1024, (height, width))
+        base = rng.integers(0, 1024, (height // 2, width // 2))
+        temporal = rng.integers(-300, 301, (height // 2, width // 2, 4))
+        planes.append(model.Plane(kind, width, height, source, base, temporal,
+                                  model.Settings(), filler_seed=int(rng.integers(1 << 30))))
+
+    whole, _ = model.run_engine(planes)
+    head, _ = model.run_engine(planes[:1])
+    restarted, _ = model.run_engine(planes, first=1)
+
+    # Outputs from the restart plane on equal those of the whole sequence
+    assert restarted.source[0].user & 1, "plane start mark on the first source beat"
+    for name in ("source", "base", "temporal_in", "l1", "l2", "temporal_out", "tiles"):
+        tail = getattr(whole, name)[len(getattr(head, name)):]
+        assert getattr(restarted, name) == tail, name
+
+
 def main():
     tests = [value for name, value in sorted(globals().items())
              if name.startswith("test_") and callable(value)]

@@ -89,6 +89,12 @@ module register_file (
     assign access = request_sync & ~acknowledge & ~reset;
     assign write  = access & hold_write;
 
+    // A reg_clk reset must not move the payload either, because the request
+    // already synchronized here stays high for two more cycles.
+    assert property (@(posedge clk) disable iff (reset)
+        !request_sync || {hold_write, hold_address, hold_write_data}
+                         == $past({hold_write, hold_address, hold_write_data}));
+
     always_ff @(posedge clk) begin
         if (reset) begin
             acknowledge <= 1'b0;

@@ -261,6 +261,9 @@ module geoduck_res_tb;
     logic source_restart = 1'b1;
     logic sink_flush     = 1'b1;
     int   source_limit   = 0;
+    int   source_hold    = -1;
+    int   restart_plane  = 0;
+    int   restart_tile   = 0;
 
     int source_valid_percent      = 100;
     int base_valid_percent        = 100;
@@ -293,6 +296,7 @@ module geoduck_res_tb;
     stream_source #(.WIDTH(132), .FILE("source.hex")) u_source_port (
         .clk           (clk),
         .restart       (source_restart),
+        .first         (restart_tile * SOURCE_BEATS),
         .count         (source_count),
         .limit         (source_limit),
         .valid_percent (source_valid_percent),
@@ -307,6 +311,7 @@ module geoduck_res_tb;
     stream_source #(.WIDTH(68), .FILE("base.hex")) u_base_port (
         .clk           (clk),
         .restart       (source_restart),
+        .first         (restart_tile * BASE_BEATS),
         .count         (base_count),
         .limit         (base_count),
         .valid_percent (base_valid_percent),
@@ -321,6 +326,7 @@ module geoduck_res_tb;
     stream_source #(.WIDTH(132), .FILE("temporal_in.hex")) u_temporal_in_port (
         .clk           (clk),
         .restart       (source_restart),
+        .first         (l2_tile_start[restart_tile]),
         .count         (temporal_in_count),
         .limit         (temporal_in_count),
         .valid_percent (temporal_in_valid_percent),
@@ -389,6 +395,7 @@ module geoduck_res_tb;
     stream_sink #(.WIDTH(68), .FILE("l1.hex"), .NAME("l1")) u_l1 (
         .clk           (clk),
         .flush         (sink_flush),
+        .first         (l2_tile_start[restart_tile] / 2),
         .count         (l1_count),
         .ready_percent (l1_ready_percent),
         .burst_max     (burst_max),
@@ -405,6 +412,7 @@ module geoduck_res_tb;
     stream_sink #(.WIDTH(132), .FILE("l2.hex"), .NAME("l2")) u_l2 (
         .clk           (clk),
         .flush         (sink_flush),
+        .first         (l2_tile_start[restart_tile]),
         .count         (l2_count),
         .ready_percent (l2_ready_percent),
         .burst_max     (burst_max),
@@ -421,6 +429,7 @@ module geoduck_res_tb;
     stream_sink #(.WIDTH(132), .FILE("temporal_out.hex"), .NAME("temporal_out")) u_temporal_out (
         .clk           (clk),
         .flush         (sink_flush),
+        .first         (l2_tile_start[restart_tile]),
         .count         (temporal_out_count),
         .ready_percent (temporal_out_ready_percent),
         .burst_max     (burst_max),
@@ -458,8 +467,8 @@ module geoduck_res_tb;
     // source handshake up to and including its first L-2 valid cycle.
     always @(posedge clk) begin
         if (sink_flush || source_restart) begin
-            source_tiles_done <= 0;
-            l2_tiles_started  <= 0;
+            source_tiles_done <= restart_tile;
+            l2_tiles_started  <= restart_tile;
             l2_force_ready    <= 1'b0;
         end else begin
             automatic int done    = source_tiles_done;
@@ -627,15 +636,22 @@ module geoduck_res_tb;
     int   write_delay_max = 0;
     logic background_reads = 1'b0;
 
-    always_comb
+    always_comb begin
         source_limit = planes_written >= plane_count ? source_count : plane_first_beat[planes_written];
+        if (source_hold >= 0 && source_hold < source_limit)
+            source_limit = source_hold;
+    end
 
     task automatic register_traffic();
         int entry = 0;
         registers_idle = 1'b0;
-        planes_written = 0;
-        for (int p = 0; p < plane_count && !stop_registers; p++) begin
-            while (p > 0 && source_index <= plane_first_beat[p - 1] && !stop_registers)
+        planes_written = restart_plane;
+        while (entry < write_count && regs[entry][47:40] < restart_plane && !stop_registers) begin
+            register_write(regs[entry][39:32], regs[entry][31:0]);
+            entry++;
+        end
+        for (int p = restart_plane; p < plane_count && !stop_registers; p++) begin
+            while (p > restart_plane && source_index <= plane_first_beat[p - 1] && !stop_registers)
                 background_read_or_wait();
             if (write_delay_max > 0)
                 repeat ($urandom_range(write_delay_max)) @(posedge reg_clk);
@@ -750,7 +766,7 @@ module geoduck_res_tb;
     task automatic start_traffic();
         stop_registers = 1'b0;
         traffic_done   = 1'b0;
-        planes_written = 0;
+        planes_written = restart_plane;
         counter_floor  = 0;
         refresh_floor  = 0;
         @(posedge clk);
@@ -777,8 +793,11 @@ module geoduck_res_tb;
     endtask
 
     task automatic check_counters(input string what);
-        register_expect(TILE_COUNT, tile_count, {what, ", TILE_COUNT"});
-        register_expect(REFRESH_COUNT, refresh_total, {what, ", REFRESH_COUNT"});
+        int refreshed = 0;
+        for (int k = restart_tile; k < tile_count; k++)
+            refreshed += tiles[k][0];
+        register_expect(TILE_COUNT, tile_count - restart_tile, {what, ", TILE_COUNT"});
+        register_expect(REFRESH_COUNT, refreshed, {what, ", REFRESH_COUNT"});
         register_expect(STATUS, {24'd0, status_expected}, {what, ", STATUS"});
     endtask
 
@@ -912,6 +931,57 @@ module geoduck_res_tb;
         repeat (4) @(posedge clk);
         first_source_cycle = -1;
         run_traffic("replay after core reset");
+
+        core_reset_restart();
+    endtask
+
+    // Core reset with base and temporal in ahead of the source
+    // The source stops at beat 57 of the first tile of the second-last plane
+    // while base and temporal in fill the engine. After the reset the fabric
+    // restarts all three streams at that tile, and every output must match
+    // the case from there on.
+    task automatic core_reset_restart();
+        int plane = plane_count - 2;
+        int tile  = plane_first_beat[plane] / SOURCE_BEATS;
+        int quiet = 0;
+        int base_seen;
+        int temporal_seen;
+
+        sink_flush     <= 1'b1;
+        source_restart <= 1'b1;
+        @(negedge clk);
+        core_reset_pulse();
+        reset_shadow();
+        source_hold = plane_first_beat[plane] + 57;
+        start_traffic();
+
+        while (quiet < 300) begin
+            base_seen     = base_index;
+            temporal_seen = temporal_in_index;
+            @(posedge clk);
+            quiet = source_index == source_hold && base_index == base_seen
+                    && temporal_in_index == temporal_seen ? quiet + 1 : 0;
+        end
+        stop_traffic();
+        $display("BENCH NOTE core reset at source beat %0d, base beat %0d, temporal in beat %0d (tile %0d starts at %0d, %0d, %0d)",
+                 source_index, base_index, temporal_in_index, tile, tile * SOURCE_BEATS, tile * BASE_BEATS,
+                 l2_tile_start[tile]);
+        if (base_index < (tile + 1) * BASE_BEATS || temporal_in_index < l2_tile_start[tile + 1])
+            error("base or temporal in not a tile ahead of the source at the core reset");
+
+        sink_flush <= 1'b1;
+        @(negedge clk);
+        core_reset_pulse();
+        reset_shadow();
+
+        // Fabric restart at the plane start
+        source_hold    = -1;
+        restart_plane  = plane;
+        restart_tile   = tile;
+        source_restart <= 1'b1;
+        repeat (4) @(posedge clk);
+        first_source_cycle = -1;
+        run_traffic("restart at a plane start after core reset");
     endtask
 
     // Register port reset in mid-traffic and in mid-access
@@ -1028,6 +1098,70 @@ module geoduck_res_tb;
         register_expect(L2_STEP, 32'(offset + 1), $sformatf("sweep %0d offset %0d, later write", kind, offset));
     endtask
 
+    // Register reset across the release of rst_n
+    // A write is raised while the core is in reset, and reg_rst_n falls from
+    // 20 ns before to 5 ns after rst_n rises, in steps of 0.25 ns. The write
+    // must be carried out whole or not at all, and no other register may
+    // change. Each reset falls clear of its own clock edges, so that the
+    // window checks count cycles without a race.
+    task automatic release_sweep();
+        int carried = 0;
+        int passes  = 0;
+
+        for (int step = 0; step <= 100; step++) begin
+            real         lead  = 20.0 - 0.25 * step;
+            logic [31:0] value = 32'h300 + 32'(step);
+            logic [31:0] data;
+            int          status;
+            int          acks_before = u_registers.acks;
+            logic        acked;
+
+            ack_bound = 120;
+            @(negedge clk);
+            rst_n = 1'b0;
+            fork
+                begin
+                    #10.0;
+                    u_registers.access(1'b1, L1_STEP, value, data, status);
+                end
+                begin
+                    repeat (7) @(posedge reg_clk);
+                    fork
+                        begin
+                            #(6.7 + lead);
+                            rst_n = 1'b1;
+                        end
+                        begin
+                            #6.7;
+                            register_reset_pulse();
+                        end
+                    join
+                end
+            join
+            acked = u_registers.acks != acks_before;
+
+            ack_bound = 12;
+            u_registers.access(1'b0, L1_STEP, 32'h0, data, status);
+            if (status != DONE) begin
+                error($sformatf("release sweep lead %0.2f ns: port dead after the resets", lead));
+                continue;
+            end
+            if (acked ? data !== value : (data !== value && data !== 32'h10))
+                error($sformatf("release sweep lead %0.2f ns: L1_STEP %h, write of %h %s", lead, data, value,
+                                acked ? "acknowledged" : "abandoned"));
+            for (int r = 0; r < REGISTERS; r++)
+                if (r != 6)
+                    register_expect(8'(r * 4), reset_value(8'(r * 4)), $sformatf("release sweep lead %0.2f ns", lead));
+            carried += data === value;
+            passes++;
+        end
+        reset_shadow();
+
+        $display("BENCH NOTE reg_rst_n across the rise of rst_n: write carried out in %0d of %0d passes", carried, passes);
+        if (carried == 0 || carried == passes)
+            error("release sweep did not cross the cycle in which the core takes the write");
+    endtask
+
     task automatic run_reset_sweep();
         int span;
 
@@ -1070,6 +1204,8 @@ module geoduck_res_tb;
             for (int offset = 0; offset <= span + 1; offset++)
                 sweep_pass(kind, offset);
         ack_bound = 12;
+
+        release_sweep();
 
         // Short stream after the sweep
         both_reset_pulse();

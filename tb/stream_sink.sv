@@ -12,6 +12,7 @@ module stream_sink #(
 ) (
     input  logic             clk,
     input  logic             flush,
+    input  int               first,
     input  int               count,
     input  int               ready_percent,
     input  int               burst_max,
@@ -67,7 +68,7 @@ module stream_sink #(
     // Beat checks
     always @(posedge clk) begin
         if (flush) begin
-            received <= 0;
+            received <= first;
             held     <= 1'b0;
         end else begin
             if (held && !valid)

@@ -11,6 +11,7 @@ module stream_source #(
 ) (
     input  logic             clk,
     input  logic             restart,
+    input  int               first,
     input  int               count,
     input  int               limit,
     input  int               valid_percent,
@@ -50,7 +51,7 @@ module stream_source #(
     always @(posedge clk) begin
         if (restart) begin
             valid <= 1'b0;
-            index <= 0;
+            index <= first;
             gap   <= 0;
         end else begin
             automatic int next = index;

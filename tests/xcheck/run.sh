@@ -26,8 +26,10 @@ done
 icg=$(grep -l "module ICGx1_ASAP7_75t_R" "$kit"/stdcell/*.v 2>/dev/null | head -n 1)
 [ -n "$icg" ] || fail "no model of ICGx1_ASAP7_75t_R in $kit/stdcell"
 
+# Icarus cannot run concurrent assertions, so it leaves them out. The
+# testbench runs them under Verilator.
 cd "$root" || fail "no checkout at $root"
-iverilog -g2012 -s xcheck_tb -o "$work/xcheck" \
+iverilog -g2012 -gsupported-assertions -s xcheck_tb -o "$work/xcheck" \
     tests/xcheck/xcheck_tb.sv rtl/*.sv tb/macros/*.v \
     "$work/fakeram_256x128.v" "$work/fakeram_256x64.v" "$icg" \
     > "$work/compile.log" 2>&1
