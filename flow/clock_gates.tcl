@@ -15,6 +15,8 @@ global gate_block
 set gate_block [ord::get_db_block]
 set gate_dbu   [$gate_block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] clock_procs.tcl]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -121,55 +123,6 @@ foreach gate [lsort [array names gate_count]] {
 
 # The gates' own tree, now without loads other than the tree builder's
 # dummy loads
-proc gate_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
-        }
-    }
-    return $loads
-}
-set removed 0
-set changed 1
-while {$changed} {
-    set changed 0
-    foreach inst [$gate_block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set input [[$inst findITerm A] getNet]
-        if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
-            continue
-        }
-        set net [[$inst findITerm Y] getNet]
-        set dummies {}
-        if {$net ne "NULL"} {
-            if {[llength [$net getBTerms]] > 0} {
-                continue
-            }
-            set real 0
-            foreach load [gate_loads $net] {
-                if {[string match clkload* [$load getName]]} {
-                    lappend dummies $load
-                } else {
-                    set real 1
-                }
-            }
-            if {$real} {
-                continue
-            }
-        }
-        foreach dummy $dummies {
-            odb::dbInst_destroy $dummy
-        }
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-        incr removed
-        set changed 1
-    }
-}
+set removed [remove_unloaded_buffers $gate_block]
 puts [format "GATE %d gates moved, %d buffers of their tree removed, register mean %.1f ps" \
     [array size gate_count] $removed $target]

@@ -74,6 +74,7 @@ export SETUP_SLACK_MARGIN      = 0
 # Routing
 # --------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_pre.tcl
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/rc.tcl
 # The ASAP7 technology LEF has no antenna rules, and the checks that the
 # repair steps run took over 20 minutes at this size to find nothing
@@ -97,7 +98,8 @@ STAMP_pdn                      = $(FLOW_DIR)/pdn.tcl
 STAMP_place                    = $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/landing.tcl $(FLOW_DIR)/scan_stitch.tcl \
                                  $(FLOW_DIR)/place_repair.tcl
 STAMP_cts                      = $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/rc.tcl \
-                                 $(FLOW_DIR)/clock_gates.tcl
+                                 $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl \
+                                 $(FLOW_DIR)/scan_enable_tree.tcl
 
 ifneq ($(WORK_HOME),)
 $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(STAMPS)/synth.md5

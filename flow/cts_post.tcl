@@ -1,6 +1,6 @@
 # ==========================================================================
 # cts_post.tcl
-# SRAM clocks on the register tree, timing repair after the tree
+# SRAM clocks and scan enable after the tree, timing repair
 # ==========================================================================
 
 global sram_clocks
@@ -89,6 +89,9 @@ foreach entry $sram_clocks {
 
 # Clock gates on the register tree
 source [file join [file dirname [info script]] clock_gates.tcl]
+
+# Scan enable tree
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # Propagated clocks from here on
 set ::clock_tree_built 1
