@@ -227,6 +227,13 @@ its band and back west through the upper half, so that both of its ends lie
 beside the scan pins on the west edge. SDFH cells have only an inverting
 output, so every stage of a chain inverts. The reg_clk flops form chain 15.
 
+The functional constraints hold ``scan_en`` at 0, so design repair leaves
+the net alone. It is given its own buffer tree after the clock tree: the
+13,100 SE pins are split by location into groups of at most 40 under a
+BUFx4f each, these buffers into groups of 16 under a BUFx12f, and so on,
+with one BUFx12f beside the port, so that the shift mode meets its slew
+and the router sees no net of 13,000 pins.
+
 Clock tree
 ==========
 
