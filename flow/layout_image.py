@@ -4,6 +4,7 @@
 # ==========================================================================
 
 # Usage: klayout -zz -r layout_image.py -rd def_file=FILE -rd lef_files="A B" -rd png_file=FILE
+#        [-rd layers="M4 M5"], M4 by default
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -15,12 +16,13 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# Cell outlines and M4 (macro bodies and pins); the rails and straps hide the rest
+# Cell outlines and the given layers; the rails and straps hide the rest
+shown = globals().get("layers", "M4").upper().split()
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
     source = layer.source.upper()
-    layer.visible = "OUTLINE" in source or source.startswith("M4")
+    layer.visible = "OUTLINE" in source or any(source.startswith(name) for name in shown)
     view.set_layer_properties(iterator, layer)
     iterator.next()
 
