@@ -4,7 +4,7 @@
 # ==========================================================================
 
 # Usage: klayout -zz -r layout_image.py -rd def_file=FILE -rd lef_files="A B" -rd png_file=FILE
-#        [-rd layers="M4 M5"], M4 by default
+#        [-rd layers="M4 M5"], M4 by default, [-rd outlines=0] to hide cell outlines
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -18,11 +18,12 @@ view.max_hier()
 
 # Cell outlines and the given layers; the rails and straps hide the rest
 shown = globals().get("layers", "M4").upper().split()
+outlines = globals().get("outlines", "1") != "0"
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
     source = layer.source.upper()
-    layer.visible = "OUTLINE" in source or any(source.startswith(name) for name in shown)
+    layer.visible = (outlines and "OUTLINE" in source) or any(source.startswith(name) for name in shown)
     view.set_layer_properties(iterator, layer)
     iterator.next()
 

@@ -15,7 +15,10 @@ fast corner unless marked SS. The global-route slack is the flow's own,
 after its repair. Run 07 was stopped in placement repair (run 08, section
 1) and has no row. The area column holds cells and taps without macros.
 The DRC figure of run 08 is the detailed router's count after its first
-pass, which the run did not get past.
+pass, which the run did not get past, and that of run 09 the router's
+final count. Run 09 is timed by sign-off with extracted parasitics (hold
+-20.7 ps at SS), and the global-route figures of run 10 are the flow's own
+two-corner report.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -29,4 +32,6 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 08  e1ad06d, 4 lanes      placement   -43.7      -107         5.5 (SS)  not run            -       14,225
 08  e1ad06d, 4 lanes      clock tree  -8.6       -17          -42.1     not run            -       15,154
 08  e1ad06d, 4 lanes      global rt.  -9.0       not read     not read  0                  36,240  not read
+09  e1ad06d, 4 lanes      routed      -56.3      -921         -20.0     0                  0       14,866
+10  e1ad06d, 4 lanes      global rt.  -13.9      not read     8.0       0                  -       not read
 === ===================== =========== ========== ============ ========= ================== ======= =============
