@@ -115,7 +115,10 @@ Port-register spread, own script     73.6 ps at SS, 48.9 ps at FF
 
 Gate-level simulation passed on the synthesized and the final netlist, the
 final netlist is proved equal to the synthesized one, and the layout, LVS,
-antenna, crossing, constraint and power checks passed. The project's own
+antenna, crossing, constraint and power checks passed. The DRC deck (57 min)
+passed on the 168 of the die's 840 windows that it samples, with 114,997
+markers in the 18 rules that stock blocks also break, which sign-off does
+not judge. The project's own
 checks passed on the final database (floorplan and chains, SLVT share, scan
 shift simulation), apart from the port-register spread.
 
