@@ -84,6 +84,18 @@ export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 
 # --------------------------------------------------------------------------
+# Timing ECO on the routed database
+# --------------------------------------------------------------------------
+
+# The density fill step copies 5_route.odb to 6_1_fill.odb; its POST hook
+# repairs port buffers, hold and setup on the extracted wires and writes
+# 6_1_fill.odb again
+export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/eco_step.tcl
+export GEODUCK_ECO_HOLD_MARGIN = 10
+export GEODUCK_ECO_SETUP_MARGIN = 5
+export GEODUCK_ECO_SETUP_SEQUENCE = unbuffer,vt_swap,sizeup,swap,buffer
+
+# --------------------------------------------------------------------------
 # Content stamps
 # --------------------------------------------------------------------------
 
@@ -91,7 +103,7 @@ export MAX_ROUTING_LAYER       = M7
 # scripts and constraints that is rewritten only when their content changes
 STAGE_RESULTS                  = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 STAMPS                         = $(WORK_HOME)/stamps
-STAMP_synth                    = $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/synth.mk
+STAMP_synth                    = $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/synth.mk $(FLOW_DIR)/synth_canonicalize.tcl
 STAMP_floorplan                = $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl
 STAMP_macros                   = $(FLOW_DIR)/macros.tcl
 STAMP_pdn                      = $(FLOW_DIR)/pdn.tcl
@@ -100,6 +112,8 @@ STAMP_place                    = $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/l
 STAMP_cts                      = $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/rc.tcl \
                                  $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl \
                                  $(FLOW_DIR)/scan_enable_tree.tcl
+STAMP_route                    = $(FLOW_DIR)/route_pre.tcl
+STAMP_eco                      = $(FLOW_DIR)/eco_step.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/global_connect.tcl
 
 ifneq ($(WORK_HOME),)
 $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(STAMPS)/synth.md5
@@ -108,6 +122,8 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/macros.md5
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(STAMPS)/pdn.md5
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.md5
 $(STAGE_RESULTS)/4_1_cts.odb: $(STAMPS)/cts.md5
+$(STAGE_RESULTS)/5_1_grt.odb: $(STAMPS)/route.md5
+$(STAGE_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.md5
 
 $(STAMPS)/%.md5: stamp_force
 	@mkdir -p $(STAMPS)

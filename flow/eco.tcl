@@ -1,0 +1,301 @@
+# ==========================================================================
+# eco.tcl
+# Timing ECO on the routed database: port buffers, hold and setup
+# ==========================================================================
+
+# Runs in a session of its own from eco_step.tcl, after the density fill
+# step has copied 5_route.odb (with fill cells) to 6_1_fill.odb, and
+# writes 6_1_fill.odb again. The step's own session holds the routed SDC,
+# whose port budgets were referred to the tree before extraction.
+#
+# 1. Timing is read as sign-off reads it: the kit's extraction rules on
+#    the routed wires, that SPEF at each corner, then the SDC.
+# 2. Each port that meets logic with no buffer between gets one.
+# 3. Hold is repaired at every corner, then setup, with the fillers taken
+#    out and the global route kept incremental.
+# 4. Only new and resized cells are legalized; the others stay LOCKED.
+# 5. The wires of every net whose pins were added, moved or resized are
+#    destroyed, the global route is finished and the detailed router
+#    routes those nets again. Fillers go back in.
+#
+# GEODUCK_ECO_DRY_RUN = 1 stops after the edits and the global route, for
+# trials.
+
+set eco_dir [file dirname [info script]]
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source [file join $eco_dir rc.tcl]
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set eco_reports $::env(REPORTS_DIR)
+set eco_spef    $::env(RESULTS_DIR)/6_eco.spef
+
+# --------------------------------------------------------------------------
+# Timing view
+# --------------------------------------------------------------------------
+
+# The technology LEF gives the cuts no resistance. Values of the
+# platform's setRC.tcl, in ohms.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+}
+
+proc eco_extract {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach scene [sta::scenes] {
+        read_spef -corner $scene $spef
+    }
+}
+
+# Worst setup and hold slack, TNS and violators at each corner
+proc eco_report {label} {
+    set file [open $::env(REPORTS_DIR)/6_eco_$label.rpt w]
+    foreach scene [sta::scenes] {
+        foreach {side word} {max setup min hold} {
+            set worst ""
+            set total 0.0
+            set count 0
+            foreach end [find_timing_paths -path_delay $side -scenes $scene \
+                             -group_path_count 1000000 -slack_max 0] {
+                set slack [$end slack]
+                set total [expr {$total + $slack}]
+                incr count
+            }
+            foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+                set slack [$end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst eq ""} {
+                error "no $word paths found at $scene"
+            }
+            set line [format "ECO %-8s %-5s %-5s worst %8.1f ps  TNS %9.1f ps  %5d endpoints under 0" \
+                          $label $scene $word [expr {$worst * 1e12}] [expr {$total * 1e12}] $count]
+            puts $line
+            puts $file $line
+        }
+    }
+    close $file
+}
+
+# Port budgets refer to the register nearest the mean clock arrival, so
+# the SDC is read once the extracted wires are in
+eco_extract $eco_spef
+set ::clock_tree_built 1
+read_sdc $::env(GEODUCK_SDC)
+set_propagated_clock [all_clocks]
+eco_report before
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    > $eco_reports/6_eco_before_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    > $eco_reports/6_eco_before_hold.rpt
+
+# --------------------------------------------------------------------------
+# Cells before the edits
+# --------------------------------------------------------------------------
+
+remove_fillers
+array unset eco_before
+array unset eco_master
+foreach inst [$block getInsts] {
+    set eco_before([$inst getName]) [$inst getLocation]
+    set eco_master([$inst getName]) [[$inst getMaster] getName]
+}
+
+# Nets that the repair changes are estimated from their placement; the
+# others keep their extracted parasitics. With the global route as the
+# source, insert_buffer stops in the detailed placer (SIGFPE in
+# pointOffMacro).
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# A port whose net reaches a cell other than a buffer gets a buffer of its
+# own next to the pin. Scan ports are stitched straight to the chains.
+set port_buffer BUFx4f_ASAP7_75t_R
+set added_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    if {[$bterm getSigType] eq "CLOCK"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set name [$bterm getName]
+    set box  [$bterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_port_$safe -net_name eco_port_$safe
+    } else {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name eco_port_$safe -net_name eco_port_$safe
+    }
+    puts "ECO port buffer on $name"
+    incr added_ports
+}
+puts "ECO $added_ports port buffers"
+
+# --------------------------------------------------------------------------
+# Hold at every corner, then setup
+# --------------------------------------------------------------------------
+
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $::env(GEODUCK_ECO_HOLD_MARGIN) \
+    -max_buffer_percent 5 -verbose
+repair_timing -setup -setup_margin $::env(GEODUCK_ECO_SETUP_MARGIN) \
+    -sequence $::env(GEODUCK_ECO_SETUP_SEQUENCE) -verbose
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# Hold left on port inputs
+# repair_timing stops on a few port inputs whose register D nets also carry
+# setup-critical internal paths (RSZ-0064). The delay goes on the port's
+# own buffer output instead, which carries only that port's paths, until
+# 5 ps are left for the routed wires of the new cells.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_left 5
+for {set round 1} {$round <= 3} {incr round} {
+    set ports {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_left] {
+        set start [get_property $end startpoint]
+        if {[$start is_top_level_port]} {
+            dict set ports [sta::get_full_name $start] 1
+        }
+    }
+    if {[dict size $ports] == 0} {
+        break
+    }
+    foreach name [dict keys $ports] {
+        set net [[$block findBTerm $name] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal]} {
+                        set net [$pin getNet]
+                    }
+                }
+            }
+        }
+        set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+        insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
+            -buffer_name eco_hold_${safe}_$round -net_name eco_hold_${safe}_$round
+        puts "ECO hold delay on $name, round $round"
+    }
+}
+eco_report repaired
+
+# --------------------------------------------------------------------------
+# Legalize only what changed
+# --------------------------------------------------------------------------
+
+set changed {}
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists eco_before($name)] || $eco_master($name) ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend kept $inst
+    }
+}
+foreach inst $kept {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists eco_before($name)] && $eco_before($name) ne [$inst getLocation]} {
+        incr moved
+        if {[lsearch -exact $changed $inst] < 0} {
+            lappend changed $inst
+        }
+    }
+}
+set new 0
+foreach inst $changed {
+    if {![info exists eco_before([$inst getName])]} {
+        incr new
+    }
+}
+puts "ECO [llength $changed] cells changed: $new new, $moved moved"
+
+# Nets on the pins of changed cells lose their wires
+array unset touched
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set touched([$net getName]) $net
+    }
+}
+set rerouted 0
+foreach {name net} [array get touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "ECO [array size touched] nets touched, $rerouted wires destroyed"
+
+global_route -end_incremental
+source [file join $eco_dir global_connect.tcl]
+
+if {[info exists ::env(GEODUCK_ECO_DRY_RUN)] && $::env(GEODUCK_ECO_DRY_RUN)} {
+    eco_report estimate
+    write_db $::env(RESULTS_DIR)/6_eco_dry.odb
+    exit
+}
+
+# --------------------------------------------------------------------------
+# Routing of the touched nets, fill
+# --------------------------------------------------------------------------
+
+detailed_route -output_drc $eco_reports/6_eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+source [file join $eco_dir global_connect.tcl]
+check_placement -verbose
+
+eco_extract $eco_spef
+eco_report after
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    > $eco_reports/6_eco_after_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    > $eco_reports/6_eco_after_hold.rpt
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
