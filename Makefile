@@ -10,7 +10,7 @@ DESIGN    := geoduck_res
 BUILD     := $(CURDIR)/build/$(DESIGN)
 RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
 
-ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j 1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 
@@ -86,7 +86,11 @@ check-scan: place
 	    $(OPENROAD) scripts/write_netlist.tcl
 	bash tests/scan/run.sh $(BUILD)/placed.v
 
-ci: check-model check-xcheck check-function check-placed check-scan
+# The model writes the cases that the bench reads, so it runs first. The
+# function checks then run beside the flow, whose own make takes one job.
+ci: check-model check-xcheck
+	$(MAKE) --no-print-directory -j 2 --output-sync=target \
+	    check-function check-placed check-scan
 
 # Own scripts on the final database, each run whatever the others give
 FINAL_NETLIST := $(RESULTS)/6_final.v
