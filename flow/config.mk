@@ -87,10 +87,10 @@ export MAX_ROUTING_LAYER       = M7
 # Timing ECO on the routed database
 # --------------------------------------------------------------------------
 
-# The density fill step copies 5_route.odb to 6_1_fill.odb; its POST hook
-# repairs port buffers, hold and setup on the extracted wires and writes
-# 6_1_fill.odb again
-export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/eco_step.tcl
+# The timing ECO (eco_step.tcl) runs as the density fill step's POST hook
+# only when POST_DENSITY_FILL_TCL is given on make's command line. Its
+# edits met timing in its own report, but the routing of the changed nets
+# did not converge in run 11, so the flow does not run it by default.
 export GEODUCK_ECO_HOLD_MARGIN = 10
 export GEODUCK_ECO_SETUP_MARGIN = 5
 export GEODUCK_ECO_SETUP_SEQUENCE = unbuffer,vt_swap,sizeup,swap,buffer
@@ -113,7 +113,8 @@ STAMP_cts                      = $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tc
                                  $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl \
                                  $(FLOW_DIR)/scan_enable_tree.tcl
 STAMP_route                    = $(FLOW_DIR)/route_pre.tcl
-STAMP_eco                      = $(FLOW_DIR)/eco_step.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/global_connect.tcl
+STAMP_eco                      = $(FLOW_DIR)/eco_step.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl \
+                                 $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/global_connect.tcl
 
 ifneq ($(WORK_HOME),)
 $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(STAMPS)/synth.md5

@@ -4,9 +4,11 @@
 # ==========================================================================
 
 # Runs in a session of its own from eco_step.tcl, after the density fill
-# step has copied 5_route.odb (with fill cells) to 6_1_fill.odb, and
-# writes 6_1_fill.odb again. The step's own session holds the routed SDC,
-# whose port budgets were referred to the tree before extraction.
+# step has copied 5_route.odb (with fill cells) to 6_1_fill.odb. The step's
+# own session holds the routed SDC, whose port budgets were referred to the
+# tree before extraction. eco_route.tcl then routes the changed nets in a
+# second session, because the extracted parasitics of this one would stay
+# in memory beside the router's (over 42 GB at a fifth of its first pass).
 #
 # 1. Timing is read as sign-off reads it: the kit's extraction rules on
 #    the routed wires, that SPEF at each corner, then the SDC.
@@ -15,81 +17,15 @@
 #    out and the global route kept incremental.
 # 4. Only new and resized cells are legalized; the others stay LOCKED.
 # 5. The wires of every net whose pins were added, moved or resized are
-#    destroyed, the global route is finished and the detailed router
-#    routes those nets again. Fillers go back in.
+#    destroyed and the global route is finished.
 #
-# GEODUCK_ECO_DRY_RUN = 1 stops after the edits and the global route, for
-# trials.
+# GEODUCK_ECO_DRY_RUN = 1 stops the step after the edits and the global
+# route, for trials.
 
-set eco_dir [file dirname [info script]]
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
-source [file join $eco_dir rc.tcl]
+set eco_db $::env(RESULTS_DIR)/5_route.odb
+source [file join [file dirname [info script]] eco_timing.tcl]
 
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set dbu   [$block getDbUnitsPerMicron]
-set eco_reports $::env(REPORTS_DIR)
-set eco_spef    $::env(RESULTS_DIR)/6_eco.spef
-
-# --------------------------------------------------------------------------
-# Timing view
-# --------------------------------------------------------------------------
-
-# The technology LEF gives the cuts no resistance. Values of the
-# platform's setRC.tcl, in ohms.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [$tech findLayer $layer] setResistance $ohms
-}
-
-proc eco_extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach scene [sta::scenes] {
-        read_spef -corner $scene $spef
-    }
-}
-
-# Worst setup and hold slack, TNS and violators at each corner
-proc eco_report {label} {
-    set file [open $::env(REPORTS_DIR)/6_eco_$label.rpt w]
-    foreach scene [sta::scenes] {
-        foreach {side word} {max setup min hold} {
-            set worst ""
-            set total 0.0
-            set count 0
-            foreach end [find_timing_paths -path_delay $side -scenes $scene \
-                             -group_path_count 1000000 -slack_max 0] {
-                set slack [$end slack]
-                set total [expr {$total + $slack}]
-                incr count
-            }
-            foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
-                set slack [$end slack]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
-            }
-            if {$worst eq ""} {
-                error "no $word paths found at $scene"
-            }
-            set line [format "ECO %-8s %-5s %-5s worst %8.1f ps  TNS %9.1f ps  %5d endpoints under 0" \
-                          $label $scene $word [expr {$worst * 1e12}] [expr {$total * 1e12}] $count]
-            puts $line
-            puts $file $line
-        }
-    }
-    close $file
-}
-
-# Port budgets refer to the register nearest the mean clock arrival, so
-# the SDC is read once the extracted wires are in
-eco_extract $eco_spef
-set ::clock_tree_built 1
-read_sdc $::env(GEODUCK_SDC)
-set_propagated_clock [all_clocks]
+eco_timing $eco_spef
 eco_report before
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
     > $eco_reports/6_eco_before_setup.rpt
@@ -274,28 +210,11 @@ foreach {name net} [array get touched] {
 puts "ECO [array size touched] nets touched, $rerouted wires destroyed"
 
 global_route -end_incremental
-source [file join $eco_dir global_connect.tcl]
+source [file join [file dirname [info script]] global_connect.tcl]
 
 if {[info exists ::env(GEODUCK_ECO_DRY_RUN)] && $::env(GEODUCK_ECO_DRY_RUN)} {
     eco_report estimate
     write_db $::env(RESULTS_DIR)/6_eco_dry.odb
-    exit
+    exit 1
 }
-
-# --------------------------------------------------------------------------
-# Routing of the touched nets, fill
-# --------------------------------------------------------------------------
-
-detailed_route -output_drc $eco_reports/6_eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-source [file join $eco_dir global_connect.tcl]
-check_placement -verbose
-
-eco_extract $eco_spef
-eco_report after
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-    > $eco_reports/6_eco_after_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-    > $eco_reports/6_eco_after_hold.rpt
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb

@@ -3,6 +3,8 @@
 # Timing ECO after the density fill step
 # ==========================================================================
 
-# The ECO needs a session without the routed SDC (see eco.tcl)
-exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    [file join [file dirname [info script]] eco.tcl] >@ stdout 2>@ stderr
+# The ECO needs sessions without the routed SDC (see eco.tcl)
+foreach script {eco.tcl eco_route.tcl} {
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        [file join [file dirname [info script]] $script] >@ stdout 2>@ stderr
+}
