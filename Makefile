@@ -103,7 +103,8 @@ check-routed: final
 	CHECK_INPUT=$(BUILD)/final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
 	for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	    CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	    CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+	        CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
 	        $(OPENROAD) scripts/port_spread.tcl || status=1; \
 	done; \
 	bash tests/scan/run.sh $(FINAL_NETLIST) || status=1; \

@@ -273,7 +273,43 @@ Floorplan
 The outline is a 4:1 rectangle at 52% utilization. With the plan's estimate
 of 10,000 um\ :sup:`2` of cells and 25,811 um\ :sup:`2` of macros, the core
 is 35,811 / 0.52 = 68,867 um\ :sup:`2`, about 525 by 131 um. The floorplan
-script computes the same figure from the synthesized cell area. The zones
+script computes the same figure from the synthesized cell area.
+
+The RTL is frozen at commit ``ef362a4``, whose logic is that of commit
+``e1ad06d`` from which runs 08 to 11 were built. Later RTL changes need a
+reason from a report, a review or a failing test. The outline follows from
+the measured areas in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 40 14
+
+   * - Figure
+     - Value
+     - Run
+   * - Synthesized cells, flops counted as scan flops
+     - 13,775.0 um\ :sup:`2`
+     - 08
+   * - Macros
+     - 25,811.4 um\ :sup:`2`
+     - 08
+   * - Core at 52%, 39,586.4 / 0.52
+     - 76,128 um\ :sup:`2`
+     - 08
+   * - Core on row pairs and the 0.432 um grid
+     - 552.960 by 138.240 um, 76,441 um\ :sup:`2` (51.8%)
+     - 08
+   * - Die, 2.16 um margins
+     - 557.280 by 142.560 um, 79,446 um\ :sup:`2`
+     - 08
+   * - Cells and taps placed
+     - 14,225 um\ :sup:`2` (52.4%)
+     - 08
+   * - Cells and taps routed
+     - 15,364 um\ :sup:`2` (53.9%)
+     - 11
+
+The zones
 run west to east in data-flow order, as given in the following table, with
 x as a fraction of the core width.
 
