@@ -27,10 +27,6 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 
 eco_timing $eco_spef
 eco_report before
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-    > $eco_reports/6_eco_before_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-    > $eco_reports/6_eco_before_hold.rpt
 
 # --------------------------------------------------------------------------
 # Cells before the edits

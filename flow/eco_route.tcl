@@ -17,9 +17,5 @@ check_placement -verbose
 
 eco_timing $eco_spef
 eco_report after
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-    > $eco_reports/6_eco_after_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-    > $eco_reports/6_eco_after_hold.rpt
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

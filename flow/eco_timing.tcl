@@ -34,7 +34,7 @@ proc eco_extract {spef} {
     }
 }
 
-# Worst setup and hold slack, TNS and violators at each corner
+# Worst slack, TNS and violators at each corner, and the worst paths
 proc eco_report {label} {
     set file [open $::env(REPORTS_DIR)/6_eco_$label.rpt w]
     foreach scene [sta::scenes] {
@@ -64,6 +64,10 @@ proc eco_report {label} {
         }
     }
     close $file
+    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+        > $::env(REPORTS_DIR)/6_eco_${label}_setup.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+        > $::env(REPORTS_DIR)/6_eco_${label}_hold.rpt
 }
 
 # Port budgets refer to the register nearest the mean clock arrival, so
