@@ -17,6 +17,11 @@ export SDC_FILE               ?= $(REPOSITORY)/constraints/func.sdc
 
 # Hook scripts read the SDC after the flow has dropped SDC_FILE
 export GEODUCK_SDC            ?= $(SDC_FILE)
+
+# The coefficient outputs are repaired against the 470 ps that a revision
+# gives them, since its frozen tree leaves only resizing and buffering.
+# Sign-off keeps the 355 ps of the SDC's default.
+export COEFFICIENT_OUTPUT_DELAY = 470
 export GEODUCK_PIN_ORDER       = $(WORK_HOME)/pin_order.txt
 
 MACRO_MASTERS                  = fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_128x64
@@ -39,8 +44,6 @@ export SKIP_REPORT_METRICS     = 1
 
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
 export GEODUCK_UTILIZATION     = 52
-export GEODUCK_ASPECT          = 4
-export GEODUCK_CORE_MARGIN     = 2.16
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS          = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
@@ -68,7 +71,8 @@ export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_MOVE_SEQUENCE     = unbuffer,vt_swap,sizeup,swap,buffer
-export SETUP_SLACK_MARGIN      = 0
+# Run 11 missed setup at sign-off by 10 ps on paths that the flow had met
+export SETUP_SLACK_MARGIN      = 15
 
 # --------------------------------------------------------------------------
 # Routing

@@ -1,6 +1,6 @@
 # ==========================================================================
 # floorplan.tcl
-# Die and core outline from the synthesized area
+# Fixed die and core outline
 # ==========================================================================
 
 # Synthesized area, with every flop counted as the scan flop that replaces
@@ -23,19 +23,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Core of the planned utilization and aspect ratio
-set utilization [expr {$::env(GEODUCK_UTILIZATION) / 100.0}]
-set aspect      $::env(GEODUCK_ASPECT)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-
-# Height in whole row pairs, width on the common site and M4/M5 track grid
-set row_pair    0.54
-set x_grid      0.432
-set core_height [expr {ceil($core_height / $row_pair) * $row_pair}]
-set core_width  [expr {ceil($core_height * $aspect / $x_grid) * $x_grid}]
-
-set margin      $::env(GEODUCK_CORE_MARGIN)
+# Fixed outline: a 4:1 die, sized at RTL freeze for 52% utilization of the
+# synthesized cells and macros. The die is 4.16 um wider and taller than the
+# core for the rings of the pins.
+set core_width  559.440
+set core_height 136.620
+set margin      2.160
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -51,3 +44,8 @@ puts "FLOORPLAN macro area um2        [format %10.1f $macro_area]"
 puts "FLOORPLAN core um               [format %.3f $core_width] x [format %.3f $core_height]"
 puts "FLOORPLAN die um                [format %.3f $die_width] x [format %.3f $die_height]"
 puts "FLOORPLAN utilization percent   [format %6.2f $final_utilization]"
+
+# A netlist that moved far from the planned 52% calls for a new outline
+if {abs($final_utilization - $::env(GEODUCK_UTILIZATION)) > 2.0} {
+    error "synthesized utilization [format %.2f $final_utilization]% is more than 2 points from $::env(GEODUCK_UTILIZATION)%"
+}

@@ -120,6 +120,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 
+# The port is driven through its own buffer at the pin, as buffer_ports
+# does for every other output
+proc stitch_port_buffer {chain net} {
+    global stitch_block
+    set port [$stitch_block findBTerm "scan_out\[$chain\]"]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $stitch_block $master "scan_out_buffer_$chain"]
+    set output [odb::dbNet_create $stitch_block "scan_out_buffered_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $port connect $output
+
+    set pin  [lindex [$port getBPins] 0]
+    set box  [$pin getBBox]
+    set core [$stitch_block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # Chains in bands along the block, with equal counts. Each chain runs east
 # through the lower half of its band and back west through the upper
 # half, so that both its ends lie near the scan ports on the west edge.
@@ -154,7 +175,7 @@ foreach root [lsort [array names domain]] {
                 [$inst findITerm QN] connect $previous
             }
         }
-        [$stitch_block findBTerm "scan_out\[$chain\]"] connect $previous
+        stitch_port_buffer $chain $previous
         puts "SCAN chain $chain on $root: [llength $members] flops"
     }
 }

@@ -25,16 +25,16 @@ module temporal_staging (
     // --------------------------------------------------------------------
 
     // Beats accepted at the port and not yet taken by the L-2 stage. The
-    // count includes the skid buffer and the pair register.
+    // count includes the port register and the pair register.
     logic [8:0]   occupancy_q;
     logic [8:0]   occupancy_next;
     logic         room_q;
-    logic         skid_in_ready;
+    logic         port_ready_q;
     logic         port_accept;
     logic [127:0] beat_data;
     logic         beat_valid;
 
-    assign temporal_in_tready = skid_in_ready & room_q;
+    assign temporal_in_tready = port_ready_q & room_q;
     assign port_accept        = temporal_in_tvalid & temporal_in_tready;
     assign occupancy_next     = occupancy_q + 9'(port_accept) - 9'(head_take);
 
@@ -48,18 +48,28 @@ module temporal_staging (
         end
     end
 
-    stream_skid #(
-        .WIDTH (128)
-    ) u_port (
-        .clk       (clk),
-        .reset     (reset),
-        .in_data   (temporal_in_tdata),
-        .in_valid  (temporal_in_tvalid & room_q),
-        .in_ready  (skid_in_ready),
-        .out_data  (beat_data),
-        .out_valid (beat_valid),
-        .out_ready (1'b1)
-    );
+    // Port register. The beats are taken as they come, so the port needs
+    // no skid entry: it is ready from the first cycle after reset, and each
+    // accepted beat is valid a cycle later.
+    logic         beat_valid_q;
+    logic [127:0] beat_data_q;
+
+    assign beat_valid    = beat_valid_q;
+    assign beat_data     = beat_data_q;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            port_ready_q <= 1'b0;
+            beat_valid_q <= 1'b0;
+        end else begin
+            port_ready_q <= 1'b1;
+            beat_valid_q <= temporal_in_tvalid & room_q & port_ready_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        beat_data_q <= temporal_in_tdata;
+    end
 
     // Input clamp
     logic [127:0] clamped;

@@ -99,13 +99,33 @@ proc setting {name} {
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
 
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+
 check core_aspect {
     set aspect [expr {$core_width / $core_height}]
     set status [expr {abs($aspect / 4.0 - 1.0) <= 0.02 ? "PASS" : "FAIL"}]
-    report $status core_aspect [format "%.3f (%.1f by %.1f um; 4:1 within 2%%)" \
+    report $status core_aspect [format "%.3f (%.2f by %.2f um; 4:1 within 2%%)" \
         $aspect $core_width $core_height]
 }
 
+# The die that integration sees is held to 4:1 and to its area at freeze
+check die_aspect {
+    set aspect [expr {$die_width / $die_height}]
+    set status [expr {abs($aspect / 4.0 - 1.0) <= 0.001 ? "PASS" : "FAIL"}]
+    report $status die_aspect [format "%.4f (%.2f by %.2f um; 4:1 within 0.1%%)" \
+        $aspect $die_width $die_height]
+}
+
+check die_area {
+    set area [expr {$die_width * $die_height}]
+    set status [expr {$area >= 79000.0 && $area <= 79500.0 ? "PASS" : "FAIL"}]
+    report $status die_area [format "%.0f um2 (79,000 to 79,500)" $area]
+}
+
+# The 52% is the synthesized netlist's share of the core, held when the
+# floorplan step sizes the outline. Placement and routing add buffers and
+# taps, so the figure here is reported and not held.
 check utilization {
     set cell_area  0.0
     set macro_area 0.0
@@ -123,8 +143,7 @@ check utilization {
     }
     set core_area [expr {$core_width * $core_height}]
     set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set status [expr {abs($percent - 52.0) <= 2.0 ? "PASS" : "FAIL"}]
-    report $status utilization [format "%.1f%% (cells and taps %.0f, macros %.0f, core %.0f um2; 52 within 2 points)" \
+    report INFO utilization [format "%.1f%% (cells and taps %.0f, macros %.0f, core %.0f um2; reported only)" \
         $percent $cell_area $macro_area $core_area]
 }
 

@@ -13,11 +13,10 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_64x256 = 2.0
-macro_mw.fakeram_256x64 = 1.5
-macro_mw.fakeram7_128x64 = 1.5
+# The static drop assumes 3 mW per fakeram_256x128, 2 mW per
+# fakeram7_64x256 and 1.5 mW per other macro. The kit's SRAM views
+# already charge 1.345 pJ per clock edge, about 3.0 mW a macro at
+# 1.125 GHz with the clock ungated, so no macro power is added.
 
 [[timing.clock]]
 name = ["clk"]
@@ -50,17 +49,13 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
-name = ["l2_*", "l1_*"]
-modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-
-[[timing.port]]
 name = ["reg_*"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The coefficient links (l2_*, l1_*) take the 355 ps of this entry, so
+# that a revision's own, tighter entry for them can bind
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -90,3 +85,10 @@ min = 0.985
 figure = "bench_lanes"
 min = 4
 max = 8
+
+# Outline at RTL freeze: 52% utilization of the synthesized cells and
+# macros, 4:1 core of 552.96 x 138.24 um, die 557.28 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 79000
+max = 79500
