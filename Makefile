@@ -114,7 +114,7 @@ check-routed: final
 # Whole sign-off from a clean checkout, hours long, outside CI
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full --record || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	exit $$status
 
