@@ -16,7 +16,10 @@ written, and were fixed in the specification and the plan. Findings from
 DR-14 on came from a second check of the plan against the requirements
 after the design was built. Each of them was tested on the design by the
 check that its last column names, and fixed in the specification, the plan
-or the RTL as the table states.
+or the RTL as the table states. Findings from DR-19 on came from a review
+of the revised plan against the requirements and the first full pass
+(run 11). Their last column names the run that covers each, and says so
+where that run has not been made yet.
 
 The findings are listed in the following table. Runs are the testbench runs
 of ``tb/README.rst``, named by their ``+test`` argument.
@@ -105,12 +108,17 @@ of ``tb/README.rst``, named by their ``+test`` argument.
    * - DR-9
      - A buffered clock spine from the west puts 200 ps between port
        registers at the two ends, against 44 ps allowed, and the ECO
-       freezes the tree.
+       freezes the tree. The stock tree builder's tree of runs 08 to 11
+       ran its east branch 70 ps behind its west branch and left 77 ps of
+       port-register skew at SS.
      - medium
-     - A wide M7 trunk to the middle of the block and a balanced tree from
-       there, with the port registers balanced as one group.
-     - sign-off clocks check and the port-register spread script, after
-       clock tree synthesis.
+     - A designed distribution: a spine from the west pin to the middle, a
+       symmetric binary tree along the length to 16 taps with equal
+       buffers and wire on each level, local trees from the builder below
+       the taps, and the early taps padded to the mean arrival.
+     - the port-register spread script at the tree step (run 13) and the
+       sign-off clocks check of the first routed run with that tree, which
+       has not been made yet.
    * - DR-10
      - Two single-port 64-bit banks written at one 128-bit beat per cycle
        have no read slot for the L-2 residual.
@@ -229,3 +237,77 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        of ``rst_n`` with a write waiting); an assertion in the register
        file that the access does not change while the synchronized request
        is high.
+   * - DR-19
+     - The plan ran the clock spine east-west on M7. M7 is vertical in this
+       kit and carries a strap pair every 10.8 um, so the spine has no
+       track to run on.
+     - medium
+     - East-west runs of the top part use M6 between its strap pairs, and
+       north-south drops use M7.
+     - the tree-step run (run 13) and sign-off routing of the first routed
+       run with the designed tree, not made yet.
+   * - DR-20
+     - With the macro power taken from the SRAM views alone, run 11 scales
+       to 2.1% to 2.8% of drop on VDD, above the 2% target, and the grid's
+       own estimate was 2.7 times below the 28.7 mV measured.
+     - high
+     - The grid is strengthened where the drop builds up, around the CAND
+       macros and the east zone, and its model is calibrated against the
+       measured drop.
+     - sign-off ir: run 12 measures the corrected basis on the old grid,
+       the grid run (run 14) the new grid on a placed database.
+   * - DR-21
+     - The plan held 52% utilization without saying of what. Run 11 routed
+       at 53.9%, and a check that held the routed figure to 52% would fail
+       a design whose outline was sized correctly.
+     - low
+     - The 52% is the synthesized netlist's share of the fixed core, held by
+       the floorplan step. The floorplan check reports the placed and
+       routed figure without holding it.
+     - the floorplan step and the floorplan check of run 12.
+   * - DR-22
+     - The plan gave no insertion-delay aim for the designed tree, and
+       argued for a short tree from the skew window, which sign-off does
+       not spend on the derate because it takes each register at the
+       midpoint of its early and late arrival.
+     - medium
+     - The aim follows from the timed top part (about ten stages, about
+       500 ps). A shorter tree is wanted for port-path slack (the 5% derate
+       on a 770 ps capture path costs about 38 ps) and for the spread
+       between corners.
+     - the tree-step run record (run 13): east and west tap arrivals and
+       the spread at SS and FF.
+   * - DR-23
+     - The tree builder has no latency target across roots, and the taps'
+       loads differ by zone, so nothing balances the local trees against
+       each other.
+     - medium
+     - Each tap's mean register arrival is measured at SS and FF after the
+       local trees are built, and the early taps are padded at their
+       inputs.
+     - the tree-step run record (run 13) and the sign-off clocks check of
+       the first routed run with that tree, not made yet.
+   * - DR-24
+     - The die was 3.91:1, and its area moved with each synthesis because
+       the floorplan step derived the outline again from the netlist.
+     - medium
+     - The outline is fixed as constants: core 559.44 by 136.62 um, die
+       563.76 by 140.94 um (4:1, 79,456 um\ :sup:`2`).
+     - the floorplan check (die aspect and die area) and the sign-off goal
+       on the die area, run 12.
+   * - DR-25
+     - The coefficient outputs were held to 355 ps only, while the ECO
+       raises their output delay to 470 ps and its frozen tree leaves only
+       resizing and buffering to meet it.
+     - medium
+     - The flow repairs the coefficient outputs against 470 ps. The base's
+       sign-off and hand-off constraints keep 355 ps.
+     - their slack at 470 ps in the record of run 12.
+   * - DR-26
+     - Moving the temporal out registers 125 um down the east edge in the
+       ECO would stretch their frozen clock leaves by about 116 ps of RC.
+     - medium
+     - The base keeps those registers in the north-east corner. The
+       revision drives the east-edge pins through buffers and leaves the
+       registers and their leaves in place.
+     - the revision's sign-off, not made yet.

@@ -272,13 +272,20 @@ Floorplan
 
 The outline is a 4:1 rectangle at 52% utilization. With the plan's estimate
 of 10,000 um\ :sup:`2` of cells and 25,811 um\ :sup:`2` of macros, the core
-is 35,811 / 0.52 = 68,867 um\ :sup:`2`, about 525 by 131 um. The floorplan
-script computes the same figure from the synthesized cell area.
+is 35,811 / 0.52 = 68,867 um\ :sup:`2`, about 525 by 131 um.
 
-The RTL is frozen at commit ``ef362a4``, whose logic is that of commit
-``e1ad06d`` from which runs 08 to 11 were built. Later RTL changes need a
-reason from a report, a review or a failing test. The outline follows from
-the measured areas in the following table.
+The outline was sized at RTL freeze from the measured areas, and it has been
+fixed since then as constants in the floorplan script. The first outline
+gave a 4:1 core but a die of 3.91:1, because the pin margin adds the same
+2.16 um on every side. The die that integration sees is now exactly 4:1 at
+the same area, with the macro columns (84 and 42 um high) still inside the
+height. The floorplan step stops when a synthesized netlist lies more than
+2 points from 52% of the fixed core, since such a netlist needs a new
+outline. The 52% is the synthesized netlist's share of the core. The tree,
+the repair and any ECO add cells inside the fixed outline, and the figure
+after routing is reported but not held to 52%. The locked limits hold the
+die area between 79,000 and 79,500 um\ :sup:`2`. The figures are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -296,18 +303,33 @@ the measured areas in the following table.
    * - Core at 52%, 39,586.4 / 0.52
      - 76,128 um\ :sup:`2`
      - 08
-   * - Core on row pairs and the 0.432 um grid
+   * - First outline: core on row pairs and the 0.432 um grid
      - 552.960 by 138.240 um, 76,441 um\ :sup:`2` (51.8%)
-     - 08
-   * - Die, 2.16 um margins
-     - 557.280 by 142.560 um, 79,446 um\ :sup:`2`
-     - 08
-   * - Cells and taps placed
+     - 08 to 11
+   * - First outline: die, 2.16 um margins
+     - 557.280 by 142.560 um, 79,446 um\ :sup:`2` (3.91:1)
+     - 08 to 11
+   * - Fixed outline: core, 253 row pairs by 1,295 grid steps
+     - 559.440 by 136.620 um, 76,431 um\ :sup:`2` (51.8%)
+     - from 12
+   * - Fixed outline: die, 2.16 um margins
+     - 563.760 by 140.940 um, 79,456 um\ :sup:`2` (4.00:1)
+     - from 12
+   * - Cells and taps placed, first outline
      - 14,225 um\ :sup:`2` (52.4%)
      - 08
-   * - Cells and taps routed
+   * - Cells and taps routed, first outline
      - 15,364 um\ :sup:`2` (53.9%)
      - 11
+
+The RTL was frozen at commit ``ef362a4``, whose logic is that of commit
+``e1ad06d`` from which runs 08 to 11 were built. Later RTL changes need a
+reason from a report, a review or a failing test. The freeze moved once, to
+commit ``37ac40b``, which takes the temporal input port's beats in one
+register stage. Its skid buffer had its output ready tied high, so the skid
+entry was dead logic, and its constant enable net broke the slew limit on
+257 loads in run 11's electrical report. The port's cycle behaviour is
+unchanged.
 
 The zones
 run west to east in data-flow order, as given in the following table, with
@@ -338,9 +360,14 @@ Power
 
 The macros are taken to draw 3 mW per 256x128, 2 mW per 64x256 and 1.5 mW
 per other macro, 46 mW in all, and the logic about 50 mW at the workload.
-The static drop is held to 2% of the supply on each rail, which at 0.7 V is
-14 mV. The grid has followpins on M1 and M2, straps up to M7 and a mesh of
-M8 and M9 over the whole block, through which the supply enters.
+The kit's SRAM views charge 1.345 pJ on each clock edge, about 3.0 mW a
+macro at 1.125 GHz, which is at or above each of those figures. The drop
+analysis therefore takes the views' own power and adds nothing for the
+macros. This holds only with the SRAM clocks ungated, and every SRAM clock
+pin hangs on the register tree with no clock gate ahead of it. The static
+drop is held to 2% of the supply on each rail, which at 0.7 V is 14 mV. The
+grid has followpins on M1 and M2, straps up to M7 and a mesh of M8 and M9
+over the whole block, through which the supply enters.
 
 The top level is expected to land one bump of each rail about every 50 um
 in both directions, and the block's M9 straps are its supply pins. The
@@ -359,7 +386,8 @@ The port budgets are the specification's: 355 ps in and out on the source,
 base and coefficient interfaces, 400 ps on both temporal streams and 2.0 ns
 on the register port against ``reg_clk``. Every port is registered next to
 its pin, and the coefficient outputs are built to meet 470 ps, which the ECO
-requires. The paths expected to bind are the quantizer multiplies, the
+requires. The flow therefore repairs them against an output delay of 470 ps,
+while the sign-off and hand-off constraints of the base keep 355 ps. The paths expected to bind are the quantizer multiplies, the
 upsampler taps, the 16-input cost sum, SRAM reads (218 ps typical access,
 derated by 10%) and the east-west transfers of about 250 um, which get
 pipeline registers.
