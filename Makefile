@@ -14,7 +14,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final clean
+.PHONY: synth floorplan global_place place cts route final clean
 
 # --------------------------------------------------------------------------
 # Stages
@@ -30,9 +30,12 @@ floorplan: synth
 	$(ORFS) floorplan
 	ln -sf $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
 
-place: floorplan
-	$(ORFS) place
+global_place: floorplan
+	$(ORFS) 3_3_place_gp
 	ln -sf $(RESULTS)/3_3_place_gp.odb $(BUILD)/global_place.odb
+
+place: global_place
+	$(ORFS) place
 	ln -sf $(RESULTS)/3_5_place_dp.odb $(BUILD)/placed.odb
 
 cts: place
@@ -57,7 +60,8 @@ clean:
 SIGNOFF_CONFIG := signoff/geoduck_res.toml
 OPENROAD       := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: ci check-model check-xcheck check-function check-placed check-scan check-routed signoff help
+.PHONY: ci check-model check-xcheck check-function check-global check-scan check-placed check-routed
+.PHONY: signoff picture help
 
 check-model:
 	python3 model/test_model.py
@@ -71,7 +75,21 @@ check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(NUM_CORES) --out build/signoff/function
 
-# Placement is judged on the detailed-placed database
+# The chains are stitched in the global placement hook, so the constraints
+# and the scan targets are judged from that database on
+check-global: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb \
+	    -j $(NUM_CORES) --out build/signoff/early_global
+	CHECK_DB=$(BUILD)/global_place.odb CHECK_STAGE=global-placed \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# Scan shift through every chain of the globally placed netlist
+check-scan: global_place
+	CHECK_DB=$(BUILD)/global_place.odb CHECK_NETLIST=$(BUILD)/global_place.v \
+	    $(OPENROAD) scripts/write_netlist.tcl
+	bash tests/scan/run.sh $(BUILD)/global_place.v
+
+# Legal placement is judged on the detailed-placed database
 check-placed: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb \
 	    -j $(NUM_CORES) --out build/signoff/early
@@ -80,17 +98,11 @@ check-placed: place
 	    $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_INPUT=$(BUILD)/placed.odb $(OPENROAD) scripts/slvt_share.tcl
 
-# Scan shift through every chain of the placed netlist
-check-scan: place
-	CHECK_DB=$(BUILD)/placed.odb CHECK_NETLIST=$(BUILD)/placed.v \
-	    $(OPENROAD) scripts/write_netlist.tcl
-	bash tests/scan/run.sh $(BUILD)/placed.v
-
 # The model writes the cases that the bench reads, so it runs first. The
 # function checks then run beside the flow, whose own make takes one job.
 ci: check-model check-xcheck
 	$(MAKE) --no-print-directory -j 2 --output-sync=target \
-	    check-function check-placed check-scan
+	    check-function check-global check-scan
 
 # Own scripts on the final database, each run whatever the others give
 FINAL_NETLIST := $(RESULTS)/6_final.v
@@ -115,16 +127,33 @@ check-routed: final
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full --record || status=1; \
+	$(MAKE) --no-print-directory check-placed || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	exit $$status
 
+# --------------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------------
+
+# Draws the database given, the final one by default, and builds nothing
+PICTURE_DB    ?= $(BUILD)/final.odb
+PICTURE_TITLE ?=
+
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_DATA=$(BUILD)/layout.json \
+	    openroad -python -no_init -no_splash -exit flow/layout_picture_data.py
+	klayout -zz -r flow/layout_picture.py -rd data=$(BUILD)/layout.json \
+	    -rd png_file=$(BUILD)/layout.png -rd title="$(PICTURE_TITLE)"
+
 help:
-	@echo "synth floorplan place cts route final   flow stages, a database each under build/"
-	@echo "ci                                      the test command: every check below"
-	@echo "check-model check-xcheck                 model self-test and case check, four-state check"
-	@echo "check-function                           signoff on lock, design, bench, coverage, mutants"
-	@echo "check-placed                             signoff --early and own checks on the placed database"
-	@echo "check-scan                               scan shift simulation of the placed netlist"
-	@echo "check-routed                             own scripts on the final database"
-	@echo "signoff                                  whole sign-off and own scripts, rebuilds to GDS"
-	@echo "clean                                    removes build/$(DESIGN)"
+	@echo "synth floorplan global_place place cts route final   flow stages, a database each under build/"
+	@echo "ci                                                   the test command: model, xcheck, function, global placement and scan checks"
+	@echo "check-model check-xcheck                             model self-test and case check, four-state check"
+	@echo "check-function                                       signoff on lock, design, bench, coverage, mutants"
+	@echo "check-global                                         signoff --early and the floorplan and scan targets on the globally placed database"
+	@echo "check-scan                                           scan shift simulation of the globally placed netlist"
+	@echo "check-placed                                         signoff --early and own checks on the detailed-placed database"
+	@echo "check-routed                                         own scripts on the final database"
+	@echo "signoff                                              whole sign-off and own scripts, rebuilds to GDS"
+	@echo "picture                                              build/$(DESIGN)/layout.png of PICTURE_DB, the final database by default"
+	@echo "clean                                                removes build/$(DESIGN)"
