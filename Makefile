@@ -157,3 +157,9 @@ help:
 	@echo "signoff                                              whole sign-off and own scripts, rebuilds to GDS"
 	@echo "picture                                              build/$(DESIGN)/layout.png of PICTURE_DB, the final database by default"
 	@echo "clean                                                removes build/$(DESIGN)"
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+include flow/views.mk
