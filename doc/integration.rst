@@ -19,6 +19,68 @@ Its ports, stream formats, registers and resets are specified in
 ``doc/interface.rst``, and its architecture and floorplan in ``doc/plan.rst``.
 The block has no analog content and one supply pair, ``VDD`` and ``VSS``.
 
+The outline is fixed at 563.76 by 140.94 um (79,456 um\ :sup:`2`, 4:1), with
+the core 2.16 um inside the die on every side. The block uses M1 to M7 for
+signals and M8 and M9 for its supply only. Everything above M9 is free for
+the top level, and M8 and M9 inside the outline belong to the block.
+
+Revisions
+=========
+
+Two revisions of the block are delivered, built from the same RTL. They are
+compared in the following table.
+
+============================ ================================= =================================
+Item                         Base                              Revision
+============================ ================================= =================================
+Coefficient output delay     355 ps                            470 ps on ``l2_data``, ``l2_valid``,
+                                                               ``l2_last``, ``l2_refresh``,
+                                                               ``l1_data``, ``l1_valid``,
+                                                               ``l1_last``
+``temporal_out_*`` pins      north edge, east end              east edge, north end
+Clock tree, macros, logic    as built                          unchanged from the base
+Build                        full flow from the RTL            ECO script on the base's routed
+                                                               database
+============================ ================================= =================================
+
+The base keeps today's pins and budgets. The revision is built for the
+floorplan in which the DRAM writer sits east of the block and the entropy
+coder has dropped an input register stage. The revision adds or moves at
+most 3% of the base's instances. Its temporal out registers keep their
+places and clock leaves, and the east-edge pins are driven and received
+through buffers.
+
+Pins
+====
+
+Pins are placed on the routing tracks, M5 on the north and south edges and
+M4 on the west and east edges, each 0.024 um wide and 0.24 um deep. The
+exact position of every pin is in the pin-order file that the flow writes
+and ``make views`` delivers (side, layer, x, y and port on each line). The
+groups of the base are given in the following table, with x or y as the
+range of pin centres in um from the die's lower left corner.
+
+======= ================================================== ====== ===================
+Edge    Ports                                              Pins   Range (um)
+======= ================================================== ====== ===================
+north   ``source_*``                                       134    x 74.6 to 112.9
+north   ``base_*``                                         67     x 113.2 to 132.2
+north   ``temporal_in_*``                                  131    x 388.4 to 425.8
+north   ``temporal_out_*``                                 131    x 520.1 to 557.6
+south   ``l1_*``                                           67     x 93.9 to 112.9
+south   ``l2_*``                                           132    x 519.9 to 557.6
+west    ``scan_out``, ``scan_in``, ``scan_en``,            34     y 16.7 to 48.4
+        ``test_mode``
+west    ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``,         79     y 49.4 to 124.2
+        ``reg_rst_n``
+east    none in the base                                   0
+======= ================================================== ====== ===================
+
+Within a bus, bit 0 comes first, from west to east or from south to north.
+In the revision the 131 ``temporal_out_*`` pins leave the north edge and
+take the north end of the east edge, in the order of the revision's
+pin-order file. Every other pin keeps its place.
+
 Clocks and resets
 =================
 
@@ -33,37 +95,58 @@ Clock       Period     Use
 ``reg_clk`` 5.0 ns     register port
 =========== ========== =============================================
 
-``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs with the
-minimum low times of the interface specification, section 6. Both clocks
-must run while either reset is low.
+``clk`` must arrive at the pin with the source latency and uncertainty of
+the block's constraints (27 ps of setup and 8 ps of hold uncertainty) and a
+transition no slower than a BUFx4 driver gives at the pin. The clock tree
+inside the block is frozen with the base, and its insertion delay at each
+corner is given with the run figures in the README.
 
-The block keeps no position in its streams over ``rst_n``. When ``rst_n``
-is applied without a reset of the DMA fabric, the fabric must still drop
-its partly sent tiles and restart the source, base and temporal in streams
-together at the first tile of a plane, and the receivers of the L-1, L-2
-and temporal out links must discard their partial tiles. Software writes
-the registers again and sets ``CTRL.ENABLE`` after the fabric has
-restarted.
+``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Their
+minimum low times are given in the following table (interface
+specification, section on resets).
+
+============= ==========================================
+Reset         Minimum low time
+============= ==========================================
+``rst_n``     32 ``clk`` cycles and 4 ``reg_clk`` cycles
+``reg_rst_n`` 4 ``reg_clk`` cycles
+============= ==========================================
+
+Both clocks must run while either reset is low. The block keeps no position
+in its streams over ``rst_n``. When ``rst_n`` is applied without a reset of
+the DMA fabric, the fabric must still drop its partly sent tiles and
+restart the source, base and temporal in streams together at the first tile
+of a plane, and the receivers of the L-1, L-2 and temporal out links must
+discard their partial tiles. Software writes the registers again and sets
+``CTRL.ENABLE`` after the fabric has restarted.
 
 Port budgets
 ============
 
-The port budgets are counted from the mean clock arrival at the port
-registers, and every stream port is registered next to its pin. The budgets
-are given in the following table.
+Every stream port is registered next to its pin. The budgets count from the
+mean arrival of the block's clock at its port registers, which is the
+reference that the delivered SDC sets on each port, not from the clock pin.
+The top level must therefore balance its launching and capturing registers
+to that arrival, which the delivered timing models carry. The budgets are
+given in the following table.
 
-============================================ ======== ========= ==========
+============================================ ======== ========= ============
 Ports                                        Clock    Input     Output
-============================================ ======== ========= ==========
-``source_*``, ``base_*``                     clk      355 ps
+============================================ ======== ========= ============
+``source_*``, ``base_*``                     clk      355 ps    355 ps
 ``temporal_in_*``, ``temporal_out_*``        clk      400 ps    400 ps
-``l1_*``, ``l2_*``                           clk      355 ps    355 ps
+``l1_*``, ``l2_*`` (base)                    clk      355 ps    355 ps
+``l1_*``, ``l2_*`` outputs (revision)        clk                470 ps
+``scan_in``, ``scan_out``                    clk      355 ps    355 ps
 ``reg_*``                                    reg_clk  2.0 ns    2.0 ns
-============================================ ======== ========= ==========
+============================================ ======== ========= ============
 
-The coefficient outputs are built to meet 470 ps as well, which the planned
-top-level revision requires. That revision also moves ``temporal_out_*`` to
-the east edge, and it is delivered as a separate ECO of the routed block.
+``l1_ready`` and ``l2_ready`` keep 355 ps in both revisions. Every input
+is timed with a BUFx4 driver and every output with a 5 fF load. The
+registers behind the ports are held within 44.4 ps (5% of the period) of
+their mean clock arrival at every corner. The base's flow repairs the
+coefficient outputs against 470 ps already, so that the revision meets its
+budget with the frozen tree.
 
 Streams
 =======
@@ -75,11 +158,53 @@ ahead of the source, and the temporal stream up to 256 beats ahead of the
 L-2 stage. At ``LANES`` = 4 the block takes one source beat every two cycles,
 which codes 8K 4:2:0 pictures at 71 frames a second, enough for 8Kp60.
 
+Power
+=====
+
+The supply pins are the block's M9 straps, 1.6 um wide at a pitch of 10.8
+um for each rail, running north to south across the whole die. The static
+drop of the block is analysed with the supply fed only at landing points,
+one for each rail about every 50 um in both directions on the nearest strap
+of that rail (33 points a rail). The top level must land its bump array, or
+its own grid, on the block's M9 straps at least that densely. The drop
+figure of the block holds only under that assumption, and the top level
+adds its own drop from the bumps to those points. The SRAM macros are
+taken at the power of their views, which assume an ungated clock. Power
+and drop figures are given in the README with the run that made them.
+
 Test
 ====
 
 Sixteen scan chains are brought out on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
-``reg_clk``. In the ``shift`` mode both clocks run at 10 ns with
-``test_mode`` and ``scan_en`` at 1, and the reset synchronizers are bypassed.
-In functional operation ``test_mode`` and ``scan_en`` must be held at 0.
+``reg_clk``, with at most 1,000 flops a chain (lengths in the README). Every flop except
+the first stages of the synchronizers is a scan flop, and ``SDFH`` flops
+invert, so a chain of odd length inverts its data. Every ``scan_out`` is
+driven by its own buffer at the pin. In the ``shift`` mode both clocks run
+at 10 ns with ``test_mode`` and ``scan_en`` at 1, and the reset
+synchronizers are bypassed. In functional operation ``test_mode`` and
+``scan_en`` must be held at 0.
+
+Views and estimates
+===================
+
+``make views`` builds, for a revision's results folder, the routed
+database, GDS, LEF abstract, Liberty timing models at the slow and fast
+corners, the gate netlist, SPEF at both corners, SDC for the ``func`` and
+``shift`` modes and the pin-order file, and reads each back with the tool
+that consumes it. The following figures are estimates and must be treated
+as such:
+
+* every SRAM delay, because the kit's SRAM views are typical only and are
+  derated by 10% at every corner, so the Liberty models' arcs through the
+  SRAMs are estimates too,
+* the Liberty models' hold, because they carry the late clock-to-output
+  only, which reads about 16 ps optimistic against flat timing at the fast
+  corner on the path from ``clk`` to ``l1_valid`` of run 11,
+* the SPEF of the fast corner, which is the slow corner's extraction,
+  because the kit's extraction rules have one corner,
+* power and static drop, which rest on the SRAM views' power and on the
+  switching activity of a simulated workload.
+
+Flat timing of the top with the block's netlist and SPEF is exact within
+those limits and should be preferred for the ports.
