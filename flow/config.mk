@@ -94,10 +94,15 @@ export MAX_ROUTING_LAYER       = M7
 # The timing ECO (eco_step.tcl) runs as the density fill step's POST hook
 # only when POST_DENSITY_FILL_TCL is given on make's command line. Its
 # edits met timing in its own report, but the routing of the changed nets
-# did not converge in run 11, so the flow does not run it by default.
+# has not been finished on the whole block (run 15), so the flow does not
+# run it by default.
 export GEODUCK_ECO_HOLD_MARGIN = 10
 export GEODUCK_ECO_SETUP_MARGIN = 5
 export GEODUCK_ECO_SETUP_SEQUENCE = unbuffer,vt_swap,sizeup,swap,buffer
+
+# The density fill step erases FILL_CELLS, a routing variable, before its
+# hook runs, so the ECO's routing session reads its own copy
+export GEODUCK_ECO_FILL_CELLS  = $(FILL_CELLS)
 
 # --------------------------------------------------------------------------
 # Content stamps

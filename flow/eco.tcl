@@ -6,18 +6,8 @@
 # Runs in a session of its own from eco_step.tcl, after the density fill
 # step has copied 5_route.odb (with fill cells) to 6_1_fill.odb. The step's
 # own session holds the routed SDC, whose port budgets were referred to the
-# tree before extraction. eco_route.tcl then routes the changed nets in a
-# second session, because the extracted parasitics of this one would stay
-# in memory beside the router's (over 42 GB at a fifth of its first pass).
-#
-# 1. Timing is read as sign-off reads it: the kit's extraction rules on
-#    the routed wires, that SPEF at each corner, then the SDC.
-# 2. Each port that meets logic with no buffer between gets one.
-# 3. Hold is repaired at every corner, then setup, with the fillers taken
-#    out and the global route kept incremental.
-# 4. Only new and resized cells are legalized; the others stay LOCKED.
-# 5. The wires of every net whose pins were added, moved or resized are
-#    destroyed and the global route is finished.
+# tree before extraction. eco_route.tcl routes the changed nets in a second
+# session, which starts without the parasitics of this one.
 #
 # GEODUCK_ECO_DRY_RUN = 1 stops the step after the edits and the global
 # route, for trials.

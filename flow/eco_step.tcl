@@ -3,8 +3,10 @@
 # Timing ECO after the density fill step
 # ==========================================================================
 
-# The ECO needs sessions without the routed SDC (see eco.tcl)
+# The ECO needs sessions without the routed SDC (see eco.tcl). Each one
+# is timed on its own, to follow the router's peak memory.
 foreach script {eco.tcl eco_route.tcl} {
-    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    exec /usr/bin/time -f "ECO session $script: %e s, peak %M KB" \
+        openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
         [file join [file dirname [info script]] $script] >@ stdout 2>@ stderr
 }
