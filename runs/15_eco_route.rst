@@ -179,7 +179,7 @@ Try   Script                         Result
 The detailed routing of run 12 started during the third try, which
 lowered the memory left to this work to 5 GB and closed the block to new
 routing runs. The third try was therefore stopped before its first pass,
-to leave the cores to the baseline.
+to leave the cores to run 12.
 
 6. Not checked
 ==============
