@@ -161,7 +161,7 @@ which codes 8K 4:2:0 pictures at 71 frames a second, enough for 8Kp60.
 Power
 =====
 
-The supply pins are the block's M9 straps, 1.6 um wide at a pitch of 10.8
+The supply pins are the block's M9 straps, 1.6 um wide at a pitch of 5.4
 um for each rail, running north to south across the whole die. The static
 drop of the block is analysed with the supply fed only at landing points,
 one for each rail about every 50 um in both directions on the nearest strap

@@ -365,9 +365,51 @@ macro at 1.125 GHz, which is at or above each of those figures. The drop
 analysis therefore takes the views' own power and adds nothing for the
 macros. This holds only with the SRAM clocks ungated, and every SRAM clock
 pin hangs on the register tree with no clock gate ahead of it. The static
-drop is held to 2% of the supply on each rail, which at 0.7 V is 14 mV. The
-grid has followpins on M1 and M2, straps up to M7 and a mesh of M8 and M9
-over the whole block, through which the supply enters.
+drop is held to 2% of the supply on each rail, which at 0.7 V is 14 mV.
+
+The grid has followpins on M1 and M2, M5 straps at 2.7 um pitch, M6 at
+5.4 um, M7 at 10.8 um, and a mesh of M8 and M9 straps at 5.4 um that
+carries power only and takes the supply at the M9 landings. Each SRAM is
+joined by M5 straps at 5.4 um pitch across its M4 supply rails, tied to
+the M6 straps above. The static drop is analysed with the logic and the
+SRAM views at the workload, about 101 mW, fed at one landing of each rail
+about every 50 um, so that each landing carries about 4.4 mA.
+
+The followpins are the weakest part of the path. At 0.018 um, M1 and M2
+together have 28 ohm/um, and a clock buffer of 73 uA that sat 4.7 um from
+the only stack of its row lost 11 mV in the rail and the stack. The M5 pitch of
+2.7 um puts a stack within 2.7 um of every cell, also in the 6 um rows of
+the macro channels, which bounds that loss at about 5.5 mV. The row halo
+of a macro is 2 um, but the SRAM grid keeps the core straps only 1 um
+from the macro's north and south edges, because at 2 um the straps ended
+on the first followpin and pdngen dropped its stacks.
+
+The SRAM current enters through the M5-M6 vias over the macro, two cuts
+of 5.9 ohm each. A BASE macro (16.72 by 21.6 um) draws about 4.5 mA
+through twelve of them, 2.2 mV if they share it evenly and about 3 mV as
+measured, and it is the worst pin on both rails (9.3 mV on VDD and
+9.5 mV on VSS). The SRAM straps start 0.9 um into the macro, so that
+every strap lands on the M4 rails in both orientations. The mesh pitch of
+5.4 um on M8 and M9 halves the M7 runs between M8 straps and the
+spreading from the landings, at no cost in signal tracks.
+
+The grid was measured by sign-off on the run 11 placement with each
+change in turn (run 14), and the results are given in the following
+table. Track loss is the share of the core's M5 tracks that the supply
+straps cover, with the wire's spacing to a wide strap.
+
+================================ ============== ============== ==========
+Grid                             VDD drop       VSS drop       M5 tracks
+================================ ============== ============== ==========
+run 11 grid                      3.61%          2.43%          8.5%
+1 um halo above and below SRAMs  2.46%          2.43%          8.5%
+and M8, M9 and SRAM M5 doubled   1.54%          2.00%          11.4%
+and core M5 at 2.7 um            1.11%          1.19%          16.5%
+adopted (SRAM M5 at 5.4 um)      1.33%          1.36%          13.2%
+================================ ============== ============== ==========
+
+The M6 and M7 straps are unchanged, and cover about 16% and 13% of their
+tracks.
 
 The top level is expected to land one bump of each rail about every 50 um
 in both directions, and the block's M9 straps are its supply pins. The
@@ -375,9 +417,7 @@ drop is therefore analysed with the supply fed at those landings only, one
 on the nearest M9 strap of each rail at each point of a 50 um grid over the
 die (``power.sources`` in the sign-off configuration, written by
 ``scripts/power_sources.tcl``), not over every strap, which would show
-almost no drop. Each landing then feeds about 5 mA, and the M8 and M9 mesh
-spreads it with about 6 mV of drop, which leaves about 8 mV for the lower
-straps, the vias and the macros.
+almost no drop.
 
 Timing budgets
 ==============
