@@ -256,16 +256,112 @@ and the router sees no net of 13,000 pins.
 Clock tree
 ==========
 
-The tree is built by the stock tree builder from the west pin, which runs
-one trunk to the middle of the registers and a balanced tree from there.
-The SRAM clock pins are taken off before the tree is built and each is hung
-on the nearest leaf of the register tree afterwards, because the tree
-builder would otherwise clock them from a macro tree well ahead of the
-registers. The clock gates get a tree of their own from the builder as
-well. Each gate is therefore moved onto the register-tree level whose
-arrival, plus the gate's own branch, comes nearest the mean register
-arrival, so that gated and ungated registers arrive together. Clock wires
-are estimated on M5.
+Structure
+---------
+
+The clock ``clk`` enters at the west pin and is distributed in two parts.
+The top part is placed by ``flow/clock_top.tcl`` before the tree builder
+runs. A buffer beside the pin drives a spine to the middle of the core,
+and a binary tree runs from there along the length to 16 tap buffers, 8
+west and 8 east of the middle, each serving one sixteenth of the core
+width. Below each tap the tree builder builds a local tree. It is given
+the tap nets, the 20 gated nets and ``reg_clk`` as its roots, because
+without that list it would buffer the spine and the tree again. Registers
+and clock gates are assigned to the taps by location.
+
+Every buffer of the top part is a BUFx12f in LVT, placed FIXED. A node of
+level k lies in the middle of its own part of the core, at 1/2\ :sup:`k+1`
+of the core width from its parent. Every branch of one level therefore has
+the same buffer, load and wire length, and the east and west taps arrive
+together by construction. On the fixed outline (core 559.44 um wide) the
+levels are as given in the following table, with arrivals of run 13 at the
+slow corner (placement parasitics, clock wires estimated on M5).
+
+===== ======== ============= ================= ==================
+Level Buffers  Branch (um)   Root to node (um) Arrival at SS (ps)
+===== ======== ============= ================= ==================
+spine 3        2 x 139.3     --                186.4
+1     2        139.9         139.9             266.1 to 266.8
+2     4        69.9          209.8             311.9 to 312.7
+3     8        35.0          244.7             341.3 to 347.6
+tap   16       17.5          262.2             366.3 to 481.6
+===== ======== ============= ================= ==================
+
+The spine row gives the arrival at the root, and the tap row the arrival
+at the tap outputs, pads of section 3 included. The wire from the root to
+every tap is 262.2 um long and crosses 5 buffers. The buffers stand in the
+only band of rows that runs the whole length, between the line-buffer
+macros and the north macros (88.3 to 89.9 um), one row to a level so that
+buffers at one x never overlap. The M6 gap between strap pairs beside the
+band (84.2 to 88.9 um) is found by query of the grid and is meant for the
+east-west runs. The nets above the taps carry a non-default rule of double
+width and double spacing on M2 to M7. They are not pre-routed, because the
+detailed router moves clock trunks whatever their wire type. Apart from
+the clock gates hung on some of them, each has two or three pins in one
+band of rows, so its route is symmetric without help.
+
+Buffer and segment length
+-------------------------
+
+At the slow corner the delay of the top part is set by the count of
+buffers more than by the wire. The longest segment is therefore 140 um,
+which gives 7 buffers from the pin to a tap output. Larger buffers and
+shorter segments were both slower, as the following table gives for the
+arrival at the tap inputs (trials of run 13 on the placed database of run
+08, slow corner, placement parasitics, clock wires estimated on M5).
+
+============ =========== ==============
+Buffer       Segment um  Tap input (ps)
+============ =========== ==============
+BUFx12f RVT  70          448
+BUFx12f LVT  70          354
+BUFx16f LVT  70          370
+BUFx24 LVT   70          406
+BUFx12f LVT  140         342
+BUFx12 LVT   140         395
+BUFx16f LVT  140         353
+BUFx24 LVT   140         380
+============ =========== ==============
+
+The tree builder uses BUFx12 in LVT (``CTS_BUF_LIST``) as well, so that
+the whole tree scales alike between the corners.
+
+Tap balancing
+-------------
+
+The tree builder has no latency target across roots. A tap of 800
+registers gets 5 levels and one of 60 registers gets 2. The mean register
+arrival of each tap is therefore measured at the slow corner (late) and at
+the fast corner (early), and the early taps get a chain of BUFx2 in LVT at
+their inputs, up to the latest tap. One pad adds 20 ps late and 9.6 ps
+early, and the taps take 0 to 6 pads, 43 pads in all. The tap means then
+lie within 530.5 to 552.3 ps at the slow corner and 347.6 to 359.6 ps at
+the fast corner. Pads in RVT (26 and 11 ps) do not scale like the LVT
+tree, so a tap could not be matched at both corners with them.
+
+Each clock gate is then hung on a net of its own tap, or on a net above
+the tap, whose arrival plus the gate's own branch comes nearest the mean
+register arrival. The gates of large groups go on level 2 or 3 of the top
+part (``engine_clk``, 1,531 registers with a branch of 216 ps), the small
+ones on the local trees. Each SRAM clock pin is driven by a BUFx4f in LVT
+beside the pin, fed from the tree net within 80 um whose arrival suits the
+register target. The taps are padded once more after that, because the
+gates and SRAM buffers load the nets that they join.
+
+The register port clock ``reg_clk`` has 118 sinks at the west end, and its
+port registers lie within 1.2 ps of their mean against a limit of 250 ps,
+so it keeps the tree builder's own tree.
+
+Insertion delay and port paths
+------------------------------
+
+The mean port-register arrival is 543.6 ps at the slow corner and
+355.8 ps at the fast corner, against 770.5 and 443.3 ps for the tree of
+run 11. Sign-off counts each register's arrival at the midpoint of its
+early and late arrival, so the 5% derate on the capture clock path of a
+port register costs 5% of the insertion delay in port-path slack. That is
+27.2 ps at 543.6 ps, against 38.5 ps at 770 ps, so every port path
+gains about 11 ps at the slow corner.
 
 Floorplan
 =========

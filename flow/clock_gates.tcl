@@ -6,11 +6,11 @@
 # The tree builder drives the clock gates from a short tree of their own,
 # about 300 ps ahead of the registers. Their enables then have little time,
 # and the gated registers arrive anywhere within 120 ps of the others. Each
-# gate is moved onto the register-tree net whose arrival, plus the gate's
-# own branch, comes nearest the mean register arrival, and the tree that
-# fed the gates is removed. Arrivals are taken at the slow corner from
-# placement parasitics.
-global gate_block
+# gate is moved onto the net of its own clk tap, or above it, whose arrival
+# plus the gate's own branch comes nearest the mean register arrival, and
+# the tree that fed the gates is removed. Arrivals are taken at the slow
+# corner from placement parasitics.
+global gate_block clock_taps clock_tap_width clock_core_x
 
 set gate_block [ord::get_db_block]
 set gate_dbu   [$gate_block getDbUnitsPerMicron]
@@ -66,25 +66,45 @@ if {$free_count == 0 || [array size gate_count] == 0} {
 }
 set target [expr {$free_sum / $free_count}]
 
-# Register-tree nets that a gate may join: outputs of the tree's buffers
-set taps {}
-foreach inst [$gate_block getInsts] {
-    if {![string match *_clk_regs [$inst getName]]} {
-        continue
+# Nets that a gate may join: those above its own clk tap and the ungated
+# tree nets below it, each with the arrival at its driver
+proc gate_candidates {tap} {
+    global gate_block
+    lassign $tap tap_name ancestors
+    set nets {}
+    foreach name $ancestors {
+        lappend nets [$gate_block findNet $name]
     }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
+    set pending [list [$gate_block findNet $tap_name]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
     }
-    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    lassign [$inst getLocation] x y
-    lappend taps [list [$output getNet] $arrival $x $y]
-}
-if {[llength $taps] == 0} {
-    error "no register-tree buffers named *_clk_regs found"
+    set candidates {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+                lassign [$driver getLocation] x y
+                lappend candidates [list $net $arrival $x $y]
+            }
+        }
+    }
+    return $candidates
 }
 
-# Each gate onto the nearest-timed tap within reach. The wire from the tap
+# Each gate onto the nearest-timed net within reach. The wire from the net
 # costs about 0.2 ps a micron at the slow corner.
 set old_nets {}
 foreach gate [lsort [array names gate_count]] {
@@ -94,9 +114,10 @@ foreach gate [lsort [array names gate_count]] {
     set branch [expr {$gate_sum($gate) / $gate_count($gate) - $gate_arrival}]
     set wanted [expr {$target - $branch}]
     lassign [$inst getLocation] gate_x gate_y
+    set tap_index [expr {min(max(int(($gate_x - $clock_core_x) / $clock_tap_width), 0), [llength $clock_taps] - 1)}]
     set best ""
-    foreach tap $taps {
-        lassign $tap net arrival x y
+    foreach candidate [gate_candidates [lindex $clock_taps $tap_index]] {
+        lassign $candidate net arrival x y
         set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $gate_dbu}]
         if {$distance > 120.0} {
             continue

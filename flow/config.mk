@@ -65,7 +65,9 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/global_connect.tcl
 # Clock tree and repair
 # --------------------------------------------------------------------------
 
-export CTS_BUF_LIST            = BUFx12_ASAP7_75t_R
+# The tree is in LVT like the top part of clk (clock_top.tcl), so that tap
+# pads and the trees scale alike between the corners
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
@@ -119,6 +121,7 @@ STAMP_pdn                      = $(FLOW_DIR)/pdn.tcl
 STAMP_place                    = $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/landing.tcl $(FLOW_DIR)/scan_stitch.tcl \
                                  $(FLOW_DIR)/place_repair.tcl
 STAMP_cts                      = $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/rc.tcl \
+                                 $(FLOW_DIR)/clock_top.tcl $(FLOW_DIR)/clock_balance.tcl \
                                  $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl \
                                  $(FLOW_DIR)/scan_enable_tree.tcl
 STAMP_route                    = $(FLOW_DIR)/route_pre.tcl

@@ -1,68 +1,65 @@
 # ==========================================================================
 # cts_post.tcl
-# SRAM clocks and scan enable after the tree, timing repair
+# Taps, clock gates, SRAM clocks and repair after the tree
 # ==========================================================================
 
 global sram_clocks
 
 set block [ord::get_db_block]
 
-# Leaf nets of the tree below a root net: nets of the tree that reach a
-# register clock pin
-proc tree_leaves {root} {
-    set leaves {}
+# Taps of clk balanced
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Clock gates on the register tree
+source [file join [file dirname [info script]] clock_gates.tcl]
+
+# SRAM clocks on the register tree
+
+# Ungated nets of the tree below a root net, with a driver of their own
+proc tree_nets {root} {
+    set nets {}
     set pending [list $root]
     while {[llength $pending] > 0} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        set leaf 0
+        if {[llength [$net getBTerms]] == 0} {
+            lappend nets $net
+        }
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[$master isSequential]} {
-                set leaf 1
-            } elseif {[string match BUF* [$master getName]] ||
-                      [string match ICG* [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
                 }
             }
         }
-        if {$leaf} {
-            lappend leaves $net
-        }
     }
-    return $leaves
+    return $nets
 }
 
-# Driver location of a net
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        return [list [$box xMin] [$box yMin]]
-    }
-    error "net [$net getName] has no driver"
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# tree net within 80 um whose arrival, plus the wire at 0.2 ps a micron and
+# about 20 ps of the buffer, comes nearest the register target of the taps.
+# Hung on the nearest leaf directly, pins 30 to 50 um from the leaf's
+# driver reached 117 ps of slew at TT and arrived up to 85 ps late at SS.
+set sram_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+if {$sram_master eq "NULL"} {
+    error "BUFx4f_ASAP7_75t_L not found"
 }
-
-# Each SRAM clock pin joins the nearest ungated leaf of its own root
-array set leaves {}
+set dbu    [$block getDbUnitsPerMicron]
+set target [lindex $::clock_balance_target 0]
+estimate_parasitics -placement
+array set sram_nets {}
+set sram_index 0
 foreach entry $sram_clocks {
     lassign $entry name root_name
     set root [$block findNet $root_name]
     if {$root eq "NULL"} {
         error "clock net $root_name of $name is gone after the tree"
     }
-    if {![info exists leaves($root_name)]} {
-        set leaves($root_name) [tree_leaves $root]
+    if {![info exists sram_nets($root_name)]} {
+        set sram_nets($root_name) [tree_nets $root]
     }
     set inst [$block findInst $name]
     set pin  [$inst findITerm clk]
@@ -70,25 +67,53 @@ foreach entry $sram_clocks {
     set x    [$box xMin]
     set y    [$box yMin]
     set best ""
-    set best_distance 0
-    foreach net $leaves($root_name) {
-        lassign [driver_location $net] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    foreach net $sram_nets($root_name) {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+        if {$distance > 80.0} {
+            continue
+        }
+        set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        set error [expr {abs($arrival + 0.2 * $distance + 20.0 - $target) + 0.05 * $distance}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $net $error $arrival $distance]
         }
     }
     if {$best eq ""} {
-        error "no register leaf found below $root_name for $name"
+        error "no tree net within 80 um of the clock pin of $name"
     }
-    $pin connect $best
-    puts [format "CTS %-48s on %-24s %6.1f um from its driver" $name [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    lassign $best net error arrival distance
+
+    set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_index]
+    set output [odb::dbNet_create $block clock_sram_${sram_index}_net]
+    $output setSigType CLOCK
+    set macro_box [$inst getBBox]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [expr {[$macro_box xMin] - [$sram_master getWidth] - $dbu}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $dbu}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    incr sram_index
+    puts [format "CTS %-48s on %-32s %6.1f ps  %5.1f um from its driver" $name [$net getName] \
+        $arrival $distance]
 }
 
-# Clock gates on the register tree
-source [file join [file dirname [info script]] clock_gates.tcl]
+# Taps again, since the gates and SRAM buffers load the nets that they join
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Scan enable tree
 source [file join [file dirname [info script]] scan_enable_tree.tcl]

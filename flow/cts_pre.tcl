@@ -1,6 +1,6 @@
 # ==========================================================================
 # cts_pre.tcl
-# SRAM clock pins taken off the tree before it is built
+# SRAM clocks taken off and top part of clk placed
 # ==========================================================================
 
 # The tree builder puts every macro on a macro tree of its own, clocked
@@ -23,3 +23,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "CTS [llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# Spine, tree and taps of clk
+source [file join [file dirname [info script]] clock_top.tcl]
