@@ -124,11 +124,14 @@ check-routed: final
 	exit $$status
 
 # Whole sign-off from a clean checkout, hours long, outside CI
+# The revision is built on the base's final database after the base's own
+# sign-off, so that a failure of the revision leaves the base judged
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full --record || status=1; \
 	$(MAKE) --no-print-directory check-placed || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -163,3 +166,9 @@ help:
 # --------------------------------------------------------------------------
 
 include flow/views.mk
+
+# --------------------------------------------------------------------------
+# I/O revision
+# --------------------------------------------------------------------------
+
+include eco/revision.mk

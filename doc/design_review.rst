@@ -308,6 +308,20 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        ECO would stretch their frozen clock leaves by about 116 ps of RC.
      - medium
      - The base keeps those registers in the north-east corner. The
-       revision drives the east-edge pins through buffers and leaves the
-       registers and their leaves in place.
-     - the revision's sign-off, not made yet.
+       revision leaves the registers and their leaves in place and puts
+       the 131 pins at the north end of the east edge (y 139.4 to 102.0
+       um), each driven or received by a BUFx4f beside it, with the
+       base's port buffer driving the wire of up to about 80 um.
+     - run 16 (estimate): temporal outputs 138.7 ps at SS against 400 ps,
+       frozen clock_tree and logic unchanged; the revision's routed
+       sign-off, not made yet.
+   * - DR-27
+     - With the pins on the east edge, ``temporal_out_tready`` reaches the
+       write-back port's skid and output register enables through a pin
+       buffer and about 40 um more wire, and its setup slack at SS falls
+       from 25.9 ps to -10.2 ps.
+     - medium
+     - The revision repairs setup after the pin buffers with the clock
+       tree under dont_touch (one buffer removed, 29 cells to SLVT, one
+       sized up), which gives 55.7 ps.
+     - run 16 (estimate); the revision's routed sign-off, not made yet.

@@ -19,7 +19,10 @@ pass, which the run did not get past, and that of run 09 the router's
 final count. Run 09 is timed by sign-off with extracted parasitics (hold
 -20.7 ps at SS), and the global-route figures of run 10 are the flow's own
 two-corner report. Run 11 is run 10 detailed-routed and timed by the whole
-sign-off (hold -12.1 ps at SS), without the ECO that it tried.
+sign-off (hold -12.1 ps at SS), without the ECO that it tried. Run 16 is
+the I/O revision on run 11's database up to its global route, timed by the
+revision script with run 11's extracted parasitics and placement estimates
+on the touched nets, under the revision's constraints.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -36,4 +39,5 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 09  e1ad06d, 4 lanes      routed      -56.3      -921         -20.0     0                  0       14,866
 10  e1ad06d, 4 lanes      global rt.  -13.9      not read     8.0       0                  -       not read
 11  e1ad06d, 4 lanes      routed      -10.1      -21          -13.1     0                  0       15,077
+16  e1ad06d, 4 lanes      revision    5.1        0            4.9       not read           -       not read
 === ===================== =========== ========== ============ ========= ================== ======= =============

@@ -7,7 +7,9 @@
 #   CHECK_DB=PATH CHECK_STAGE=STAGE openroad -no_init -exit scripts/check_floorplan.tcl
 # STAGE is global-placed, placed-unstitched, placed or routed (the default).
 # Items that a stage cannot have yet print NOT CHECKED, and any other miss is
-# a FAIL.
+# a FAIL. CHECK_REVISION=eco holds the I/O revision instead of the base:
+# temporal write-back pins at the north end of the east edge, and every
+# macro where the base database (CHECK_BASE_DB) has it.
 
 set failures 0
 
@@ -53,6 +55,16 @@ if {![dict exists $stages $stage]} {
     exit 1
 }
 puts "stage: [dict get $stages $stage] (CHECK_STAGE=$stage)"
+
+set revision base
+if {[info exists ::env(CHECK_REVISION)]} {
+    set revision $::env(CHECK_REVISION)
+}
+if {$revision ni {base eco}} {
+    report FAIL revision "CHECK_REVISION=$revision is neither base nor eco"
+    exit 1
+}
+puts "revision: $revision (CHECK_REVISION=$revision)"
 
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     report FAIL database "no database given by CHECK_DB, or the file is missing"
@@ -275,6 +287,39 @@ check macro_keepout {
     }
 }
 
+# The revision moves no macro, so each must keep the base's place and
+# orientation exactly
+if {$revision eq "eco"} {
+    check macro_base {
+        if {![info exists ::env(CHECK_BASE_DB)] || ![file exists $::env(CHECK_BASE_DB)]} {
+            error "no base database given by CHECK_BASE_DB, or the file is missing"
+        }
+        set base_db [odb::dbDatabase_create]
+        odb::read_db $base_db $::env(CHECK_BASE_DB)
+        set base_block [[$base_db getChip] getBlock]
+        set misses {}
+        set base_count 0
+        foreach base_inst [$base_block getInsts] {
+            if {[[$base_inst getMaster] getType] ne "BLOCK"} {
+                continue
+            }
+            incr base_count
+            set name [$base_inst getName]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend misses "$name missing"
+            } elseif {[$inst getLocation] ne [$base_inst getLocation] || [$inst getOrient] ne [$base_inst getOrient]} {
+                lappend misses [format "%s at %.3f %.3f %s, base %.3f %.3f %s" $name \
+                    {*}[lmap value [$inst getLocation] {microns $value}] [$inst getOrient] \
+                    {*}[lmap value [$base_inst getLocation] {microns $value}] [$base_inst getOrient]]
+            }
+        }
+        set same [expr {$base_count - [llength $misses]}]
+        set status [expr {$base_count == 20 && [dict size $macros] == 20 && [llength $misses] == 0 ? "PASS" : "FAIL"}]
+        report $status macro_base "$same of $base_count macros at the base's place and orientation ([dict size $macros] here)[expr {[llength $misses] ? ": [join [lrange $misses 0 4] {; }]" : ""}]"
+    }
+}
+
 #----------------------------------------------------------------------
 # Pins
 #----------------------------------------------------------------------
@@ -295,11 +340,15 @@ set sides {
     scan_in       west
     scan_out      west
 }
+if {$revision eq "eco"} {
+    dict set sides temporal_out_ east
+}
 
 check pins {
     set expected {north 0 south 0 west 0 east 0}
     set found    {north 0 south 0 west 0 east 0}
     set misses   {}
+    set south_half {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getSigType] in {POWER GROUND}} {
@@ -338,6 +387,12 @@ check pins {
             lappend misses "$name on [lsort -unique $placed]"
         } else {
             dict incr found $want
+            if {$want eq "east"} {
+                set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+                if {[$box yMin] + [$box yMax] < [$die yMin] + [$die yMax]} {
+                    lappend south_half $name
+                }
+            }
         }
     }
     foreach side {north south west} {
@@ -346,8 +401,15 @@ check pins {
         set status [expr {$total > 0 && $good == $total ? "PASS" : "FAIL"}]
         report $status pins_$side "$good of $total pins on the $side edge"
     }
-    set status [expr {[dict get $expected east] == 0 ? "PASS" : "FAIL"}]
-    report $status pins_east "[dict get $expected east] pins assigned to the east edge, none expected"
+    if {$revision eq "eco"} {
+        set total [dict get $expected east]
+        set good  [dict get $found east]
+        set status [expr {$total > 0 && $good == $total && [llength $south_half] == 0 ? "PASS" : "FAIL"}]
+        report $status pins_east "$good of $total temporal_out pins on the east edge, [llength $south_half] in its south half"
+    } else {
+        set status [expr {[dict get $expected east] == 0 ? "PASS" : "FAIL"}]
+        report $status pins_east "[dict get $expected east] pins assigned to the east edge, none expected"
+    }
     set status [expr {[llength $misses] == 0 ? "PASS" : "FAIL"}]
     report $status pins_misplaced "[llength $misses] ports off their side[expr {[llength $misses] ? ": [join [lrange $misses 0 9] {; }]" : ""}]"
 }

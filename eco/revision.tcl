@@ -1,0 +1,487 @@
+# ==========================================================================
+# revision.tcl
+# I/O revision edits on the routed base database
+# ==========================================================================
+
+# Runs through the flow's run target in the revision variant. REVISION_BASE
+# names the base variant's results, whose 6_final.odb and 6_final.spef are
+# read and never written.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set flow_dir [file join [file dirname [info script]] .. flow]
+set base     $::env(REVISION_BASE)
+set reports  $::env(REPORTS_DIR)
+set results  $::env(RESULTS_DIR)
+
+read_db $base/6_final.odb
+source $flow_dir/rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Timing view
+# --------------------------------------------------------------------------
+
+# Unchanged nets keep the base's extracted parasitics, and nets that the
+# edits touch are estimated from their placement. The SDC is read after the
+# SPEF, because the port budgets refer to the register nearest the mean
+# extracted clock arrival.
+foreach scene [sta::scenes] {
+    read_spef -corner $scene $base/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(GEODUCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Worst slack of the ports that match, at one corner
+proc port_slack {patterns side scene} {
+    set worst ""
+    foreach {direction filter} {-from input -to output} {
+        set ports [get_ports -quiet -filter "direction == $filter" $patterns]
+        if {![llength $ports]} {
+            continue
+        }
+        foreach path [find_timing_paths $direction $ports -path_delay $side -scenes $scene \
+                          -group_path_count 1 -sort_by_slack] {
+            if {$worst eq "" || [$path slack] < $worst} {
+                set worst [$path slack]
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "no $side paths at $patterns"
+    }
+    return [expr {$worst * 1e12}]
+}
+
+# Worst slack, TNS and violators at each corner, then the revised ports
+proc revision_report {label} {
+    set file [open $::reports/6_revision_$label.rpt w]
+    foreach scene [sta::scenes] {
+        foreach {side word} {max setup min hold} {
+            set total 0.0
+            set count 0
+            foreach path [find_timing_paths -path_delay $side -scenes $scene \
+                              -group_path_count 1000000 -slack_max 0] {
+                set total [expr {$total + [$path slack]}]
+                incr count
+            }
+            set worst [lindex [find_timing_paths -path_delay $side -scenes $scene \
+                                   -group_path_count 1 -sort_by_slack] 0]
+            set line [format "REVISION %-8s %-5s %-5s worst %8.1f ps  TNS %9.1f ps  %5d endpoints under 0" \
+                          $label $scene $word [expr {[$worst slack] * 1e12}] [expr {$total * 1e12}] $count]
+            puts $line
+            puts $file $line
+        }
+    }
+    set groups {
+        coefficient {l2_data l2_valid l2_last l2_refresh l1_data l1_valid l1_last}
+        ready       {l2_ready l1_ready}
+        temporal    {temporal_out_tdata temporal_out_tvalid temporal_out_tlast}
+        tready      {temporal_out_tready}
+    }
+    foreach {name patterns} $groups {
+        foreach scene [sta::scenes] {
+            set line [format "REVISION %-8s %-5s port %-11s setup %8.1f ps  hold %8.1f ps" $label $scene $name \
+                          [port_slack $patterns max $scene] [port_slack $patterns min $scene]]
+            puts $line
+            puts $file $line
+        }
+    }
+    close $file
+    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+        > $::reports/6_revision_${label}_setup.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+        > $::reports/6_revision_${label}_hold.rpt
+    report_checks -to [get_ports {temporal_out_tdata temporal_out_tvalid temporal_out_tlast}] \
+        -path_delay max -scenes slow -format full_clock_expanded \
+        > $::reports/6_revision_${label}_temporal.rpt
+}
+
+revision_report base
+
+# --------------------------------------------------------------------------
+# Frozen clock tree
+# --------------------------------------------------------------------------
+
+# Buffers, inverters and clock gates from each clock port to the registers
+# and macros. They and their nets take dont_touch, so that repair leaves
+# them as they are.
+proc repeater {master} {
+    if {[$master isSequential] || [$master getType] ne "CORE"} {
+        return 0
+    }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        switch [$mterm getIoType] {
+            INPUT  {incr inputs}
+            OUTPUT {incr outputs}
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+set clock_nets  {}
+set clock_cells {}
+set pending {}
+foreach name {clk reg_clk} {
+    lappend pending [[$block findBTerm $name] getNet]
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $clock_nets $net]} {
+        continue
+    }
+    dict set clock_nets $net 1
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set gate [expr {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+        if {![repeater $master] && !$gate} {
+            continue
+        }
+        dict set clock_cells $inst 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+foreach net [dict keys $clock_nets] {
+    $net setDoNotTouch 1
+}
+foreach inst [dict keys $clock_cells] {
+    $inst setDoNotTouch 1
+}
+puts "REVISION clock tree held: [dict size $clock_cells] cells, [dict size $clock_nets] nets"
+
+# --------------------------------------------------------------------------
+# Cells before the edits
+# --------------------------------------------------------------------------
+
+array unset before
+array unset before_master
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [$inst getLocation]
+    set before_master([$inst getName]) [[$inst getMaster] getName]
+}
+
+source $flow_dir/route_pre.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# --------------------------------------------------------------------------
+# Temporal write-back pins to the east edge
+# --------------------------------------------------------------------------
+
+# The cell behind a port: for an output the first driver that is not a
+# buffer or inverter, for an input the first such load
+proc behind {bterm} {
+    set net [$bterm getNet]
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$bterm getIoType] eq "OUTPUT" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+                continue
+            }
+            if {![repeater [$inst getMaster]]} {
+                lappend found $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || $next eq $net || [$next getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                lappend pending $next
+            }
+        }
+    }
+    if {![llength $found]} {
+        error "no logic behind [$bterm getName]"
+    }
+    return $found
+}
+
+# Each port takes the mean place of the cells behind it. Pins run from the
+# north end of the edge in falling order of that place's y, which matches
+# sorted register rows to sorted pin rows and so gives the shortest total
+# wire for routes that all run east.
+set places {}
+foreach bterm [$block getBTerms] {
+    if {![string match temporal_out_* [$bterm getName]]} {
+        continue
+    }
+    set cells [behind $bterm]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    lappend places [list [$bterm getName] [expr {$sum_x / [llength $cells]}] \
+                        [expr {$sum_y / [llength $cells]}] [[lindex $cells 0] getName]]
+}
+set places [lsort -real -decreasing -index 1 $places]
+set places [lsort -real -decreasing -index 2 $places]
+if {[llength $places] != 131} {
+    error "expected 131 temporal write-back ports, found [llength $places]"
+}
+
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_right  [expr {double([$die xMax]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top   [expr {double([$core yMax]) / $dbu}]
+
+set pitch  0.288
+set offset 0.012
+set track  0.048
+set position [expr {$core_top - 1.0}]
+set moved_ports {}
+foreach place $places {
+    lassign $place name x y cell
+    set snapped [expr {$offset + round(($position - $offset) / $track) * $track}]
+    place_pin -pin_name $name -layer M4 -location [list $die_right $snapped] \
+        -pin_size {0.240 0.024} -force_to_die_boundary
+    lappend moved_ports $name $snapped
+    set behind_cell($name) [string map {\\ {}} $cell]
+    set position [expr {$position - $pitch}]
+}
+
+# Pin order of the whole revision for the hand-off, by edge
+set order {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set distances [list \
+        0 [expr {[$die yMax] - [$box yMax]}] \
+        1 [expr {[$die xMax] - [$box xMax]}] \
+        2 [expr {[$box yMin] - [$die yMin]}] \
+        3 [expr {[$box xMin] - [$die xMin]}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    set along [expr {$edge % 2 ? -$y : $x}]
+    set name [$bterm getName]
+    set note [expr {[info exists behind_cell($name)] ? $behind_cell($name) : ""}]
+    lappend order [list $edge $along [format "%-6s %-3s %9.3f %9.3f  %-26s %s" \
+        [lindex {north east south west} $edge] [[$box getTechLayer] getName] $x $y $name $note]]
+}
+set order_file [open $::env(GEODUCK_PIN_ORDER) w]
+puts $order_file "# side layer x_um y_um port cell_behind"
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 $order]] {
+    puts $order_file [string trimright [lindex $entry 2]]
+}
+close $order_file
+puts "REVISION [expr {[llength $moved_ports] / 2}] pins on the east edge from y [format %.3f [lindex $moved_ports 1]] to [format %.3f [lindex $moved_ports end]]"
+
+# --------------------------------------------------------------------------
+# Pin buffers
+# --------------------------------------------------------------------------
+
+# Every moved pin is driven or received by a buffer of its own next to it.
+# The old port buffers stay by the registers and drive the wire to the new
+# buffer, so the registers and their clock leaves do not move.
+set pin_buffer BUFx4f_ASAP7_75t_R
+set buffer_x [expr {$core_right - 1.0}]
+foreach {name y} $moved_ports {
+    set bterm [$block findBTerm $name]
+    set net   [$bterm getNet]
+    set safe  [regsub -all {[^A-Za-z0-9_]} $name _]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -buffer_cell $pin_buffer -net [get_nets [$net getName]] \
+            -load_pins $loads -location [list $buffer_x $y] \
+            -buffer_name revision_pin_$safe -net_name revision_pin_$safe
+    } else {
+        insert_buffer -buffer_cell $pin_buffer -net [get_nets [$net getName]] \
+            -location [list $buffer_x $y] \
+            -buffer_name revision_pin_$safe -net_name revision_pin_$safe
+    }
+}
+
+# --------------------------------------------------------------------------
+# Hold at every corner, then setup
+# --------------------------------------------------------------------------
+
+# SLVT is open to repair here, as in the timing ECO, and barred again after
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $::env(GEODUCK_ECO_HOLD_MARGIN) \
+    -max_buffer_percent 1 -verbose
+repair_timing -setup -setup_margin $::env(GEODUCK_ECO_SETUP_MARGIN) \
+    -sequence $::env(GEODUCK_ECO_SETUP_SEQUENCE) -verbose
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# --------------------------------------------------------------------------
+# Legalize only what changed
+# --------------------------------------------------------------------------
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+
+# The legalizer treats fillers as blockages, and a new cell often lands on
+# other cells. Fillers within 3 um and two rows of each changed cell give
+# way, so that the legalizer finds free sites near it, and the gaps left
+# after legalization are filled again. Sign-off does not count fillers
+# among the added or removed cells.
+proc clear_fill {cells margin_x margin_y} {
+    set windows {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        lappend windows [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+                              [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+    }
+    set removed 0
+    foreach filler [$::block getInsts] {
+        if {[[$filler getMaster] getType] ne "CORE_SPACER"} {
+            continue
+        }
+        set box [$filler getBBox]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $filler
+                incr removed
+                break
+            }
+        }
+    }
+    return $removed
+}
+set removed_fill [clear_fill $changed [expr {round(3.0 * $dbu)}] [expr {round(0.54 * $dbu)}]]
+
+set changed_set {}
+foreach inst $changed {
+    dict set changed_set $inst 1
+}
+set kept {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend kept $inst
+    }
+}
+foreach inst $kept {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+
+incr removed_fill [clear_fill $changed 0 0]
+set fill_before [llength [$block getInsts]]
+filler_placement -prefix revision_fill_ $::env(FILL_CELLS)
+set added_fill [expr {[llength [$block getInsts]] - $fill_before}]
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Counts
+# --------------------------------------------------------------------------
+
+set added 0
+set resized 0
+set moved 0
+foreach inst $changed {
+    if {[info exists before([$inst getName])]} {
+        incr resized
+    } else {
+        incr added
+    }
+}
+set start [array size before]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) ne [$inst getLocation]} {
+        incr moved
+        if {![dict exists $changed_set $inst]} {
+            lappend changed $inst
+        }
+    }
+}
+set fill_start 0
+foreach name [array names before_master] {
+    if {[string match FILLER* $before_master($name)] || [string match DECAP* $before_master($name)]} {
+        incr fill_start
+    }
+}
+puts [format "REVISION cells: %d added, %d resized, %d moved; fillers %d removed, %d added" \
+          $added $resized $moved $removed_fill $added_fill]
+puts [format "REVISION %.2f%% of %d instances added or moved, %.2f%% with fillers; %.2f%% of %d without fill" \
+          [expr {100.0 * ($added + $moved) / $start}] $start \
+          [expr {100.0 * ($added + $moved + $added_fill) / $start}] \
+          [expr {100.0 * ($added + $moved) / ($start - $fill_start)}] [expr {$start - $fill_start}]]
+
+# --------------------------------------------------------------------------
+# Wires of the touched nets
+# --------------------------------------------------------------------------
+
+array unset touched
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            set touched([$net getName]) $net
+        }
+    }
+}
+foreach {name y} $moved_ports {
+    set net [[$block findBTerm $name] getNet]
+    set touched([$net getName]) $net
+}
+set destroyed 0
+foreach {name net} [array get touched] {
+    if {[$net isDoNotTouch]} {
+        error "clock net $name is touched"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "REVISION [array size touched] nets touched, $destroyed wires destroyed"
+
+global_route -end_incremental -congestion_report_file $reports/6_revision_congestion.rpt
+source $flow_dir/global_connect.tcl
+
+revision_report estimate
+
+# --------------------------------------------------------------------------
+# Database
+# --------------------------------------------------------------------------
+
+foreach net [dict keys $clock_nets] {
+    $net setDoNotTouch 0
+}
+foreach inst [dict keys $clock_cells] {
+    $inst setDoNotTouch 0
+}
+write_sdc -no_timestamp $results/6_revision.sdc
+write_db $results/6_revision.odb
