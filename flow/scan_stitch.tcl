@@ -120,17 +120,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 
-# The port is driven through its own buffer at the pin, as buffer_ports
-# does for every other output
-proc stitch_port_buffer {chain net} {
+# Each scan port meets the chain through its own buffer at the pin, as
+# buffer_ports gives every other port. The scan ports have no loads when
+# buffer_ports runs, so it leaves them out.
+proc stitch_port_buffer {kind chain net} {
     global stitch_block
-    set port [$stitch_block findBTerm "scan_out\[$chain\]"]
+    set port [$stitch_block findBTerm "${kind}\[$chain\]"]
     set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-    set buffer [odb::dbInst_create $stitch_block $master "scan_out_buffer_$chain"]
-    set output [odb::dbNet_create $stitch_block "scan_out_buffered_$chain"]
+    set buffer [odb::dbInst_create $stitch_block $master "${kind}_buffer_$chain"]
+    set buffered [odb::dbNet_create $stitch_block "${kind}_buffered_$chain"]
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $port connect $output
+    [$buffer findITerm Y] connect $buffered
+    if {$kind eq "scan_out"} {
+        $port connect $buffered
+    }
 
     set pin  [lindex [$port getBPins] 0]
     set box  [$pin getBBox]
@@ -139,6 +142,7 @@ proc stitch_port_buffer {chain net} {
     set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    return $buffered
 }
 
 # Chains in bands along the block, with equal counts. Each chain runs east
@@ -166,6 +170,7 @@ foreach root [lsort [array names domain]] {
             set previous [odb::dbNet_create $stitch_block "scan_in\[$chain\]"]
             [$stitch_block findBTerm "scan_in\[$chain\]"] connect $previous
         }
+        set previous [stitch_port_buffer scan_in $chain $previous]
         foreach member $members {
             set inst [lindex $member 0]
             [$inst findITerm SI] connect $previous
@@ -175,7 +180,7 @@ foreach root [lsort [array names domain]] {
                 [$inst findITerm QN] connect $previous
             }
         }
-        stitch_port_buffer $chain $previous
+        stitch_port_buffer scan_out $chain $previous
         puts "SCAN chain $chain on $root: [llength $members] flops"
     }
 }
