@@ -22,7 +22,14 @@ two-corner report. Run 11 is run 10 detailed-routed and timed by the whole
 sign-off (hold -12.1 ps at SS), without the ECO that it tried. Run 16 is
 the I/O revision on run 11's database up to its global route, timed by the
 revision script with run 11's extracted parasitics and placement estimates
-on the touched nets, under the revision's constraints.
+on the touched nets, under the revision's constraints. Run 12 is the first
+build by ``make signoff`` from a clean checkout, timed by its whole
+sign-off (hold -42.0 ps at SS). Runs 13 and 17 start from run 12's placed
+database with the flow of later commits, and their slacks are the flow's
+own against its margins of 15 ps (setup) and 10 ps (hold). Run 14 measured
+only the static drop of trial grids on run 11's placement, and run 15 the
+routing of the timing ECO, which did not finish on the whole block; they
+have no row.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -39,5 +46,8 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 09  e1ad06d, 4 lanes      routed      -56.3      -921         -20.0     0                  0       14,866
 10  e1ad06d, 4 lanes      global rt.  -13.9      not read     8.0       0                  -       not read
 11  e1ad06d, 4 lanes      routed      -10.1      -21          -13.1     0                  0       15,077
+12  37ac40b, 4 lanes      routed      +1.3       0            -40.1     0                  0       15,010
+13  37ac40b, 4 lanes      clock tree  +15.1      0            +10.0     not run            -       not read
 16  e1ad06d, 4 lanes      revision    5.1        0            4.9       not read           -       not read
+17  37ac40b, 4 lanes      global rt.  not read   not read     not read  0                  -       not read
 === ===================== =========== ========== ============ ========= ================== ======= =============
