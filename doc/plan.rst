@@ -425,7 +425,14 @@ commit ``37ac40b``, which takes the temporal input port's beats in one
 register stage. Its skid buffer had its output ready tied high, so the skid
 entry was dead logic, and its constant enable net broke the slew limit on
 257 loads in run 11's electrical report. The port's cycle behaviour is
-unchanged.
+unchanged. The freeze moved a second time, to the commit that removes the
+``enable`` input of the dead-zone quantizer and the dequantizer. Every one
+of their twelve instances tied it high, since their clocks are gated
+instead, and hierarchical synthesis keeps the two modules, so that each
+kept a hold multiplexer in front of all of its 81 or 82 flops, driven by one
+tie cell: run 12's electrical report has 596 pins over the slew limit at SS,
+up to 0.56 ns, on these nets in the L-2 quantizers (142 loads each). The
+registers load on every clock edge of their gated clocks, as before.
 
 The zones
 run west to east in data-flow order, as given in the following table, with

@@ -5,7 +5,6 @@
 
 module dequantizer (
     input  logic               clk,
-    input  logic               enable,
     input  logic signed [15:0] level,
     input  logic        [15:0] step,
     output logic signed [15:0] value
@@ -92,12 +91,10 @@ module dequantizer (
     logic             below_zero_q;
 
     always_ff @(posedge clk) begin
-        if (enable) begin
-            sum_q        <= sum_row;
-            carry_q      <= carry_row;
-            sign_q       <= sign;
-            below_zero_q <= sign & zero_step;
-        end
+        sum_q        <= sum_row;
+        carry_q      <= carry_row;
+        sign_q       <= sign;
+        below_zero_q <= sign & zero_step;
     end
 
     // --------------------------------------------------------------------
@@ -141,9 +138,7 @@ module dequantizer (
     assign magnitude    = saturate ? limit : {1'b0, low_sum[14:0]};
 
     always_ff @(posedge clk) begin
-        if (enable) begin
-            value <= below_zero_q ? 16'd0 : magnitude ^ {16{sign_q}};
-        end
+        value <= below_zero_q ? 16'd0 : magnitude ^ {16{sign_q}};
     end
 
 endmodule

@@ -5,7 +5,6 @@
 
 module dz_quantizer (
     input  logic               clk,
-    input  logic               enable,
     input  logic signed [15:0] value,
     input  logic        [15:0] recip,
     input  logic        [15:0] round,
@@ -86,11 +85,9 @@ module dz_quantizer (
     logic             sign_q;
 
     always_ff @(posedge clk) begin
-        if (enable) begin
-            sum_q   <= sum_row;
-            carry_q <= carry_row;
-            sign_q  <= sign;
-        end
+        sum_q   <= sum_row;
+        carry_q <= carry_row;
+        sign_q  <= sign;
     end
 
     // --------------------------------------------------------------------
@@ -104,9 +101,7 @@ module dz_quantizer (
     assign shifted = product[31:16];
 
     always_ff @(posedge clk) begin
-        if (enable) begin
-            level <= shifted ^ {16{sign_q}};
-        end
+        level <= shifted ^ {16{sign_q}};
     end
 
 endmodule

@@ -257,7 +257,6 @@ module l1_stage (
     for (genvar n = 0; n < 2; n++) begin : g_quantize
         dz_quantizer u_quantizer (
             .clk    (clk_quantize),
-            .enable (1'b1),
             .value  (16'(operand[n])),
             .recip  (recip),
             .round  (round),
@@ -266,7 +265,6 @@ module l1_stage (
 
         dequantizer u_dequantizer (
             .clk    (clk_dequantize),
-            .enable (1'b1),
             .level  (level[n]),
             .step   (step),
             .value  (restored[n])

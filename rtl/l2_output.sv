@@ -340,7 +340,6 @@ module l2_output (
     for (genvar n = 0; n < 4; n++) begin : g_quantizer
         dz_quantizer u_quantizer (
             .clk    (engine_clk),
-            .enable (1'b1),
             .value  (chosen_q[16*n +: 16]),
             .recip  (select_recip_q),
             .round  (select_round_q),

@@ -49,7 +49,6 @@ module temporal_update (
     for (genvar n = 0; n < 4; n++) begin : g_dequantizer
         dequantizer u_dequantizer (
             .clk    (update_clk),
-            .enable (1'b1),
             .level  (level_data[16*n +: 16]),
             .step   (level_step),
             .value  (value[16*n +: 16])
