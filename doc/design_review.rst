@@ -325,3 +325,25 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        tree under dont_touch (one buffer removed, 29 cells to SLVT, one
        sized up), which gives 55.7 ps.
      - run 16 (estimate); the revision's routed sign-off, not made yet.
+   * - DR-28
+     - The dead-zone quantizer and the dequantizer had an ``enable`` input
+       that all twelve instances tied high, since their clocks are gated
+       instead. Hierarchical synthesis keeps both modules, so each kept a
+       hold multiplexer ahead of every flop, fed by one tie cell of up to
+       142 loads (run 12: 596 pins over the slew limit at SS, up to
+       0.56 ns).
+     - medium
+     - The input and its multiplexers are removed from the RTL. The
+       registers load on every edge of their gated clocks, as before, and
+       the RTL freeze moves to the commit that makes the change.
+     - the testbench, equiv and the four-state check on the new RTL, and
+       the sign-off electrical check of run 18.
+   * - DR-29
+     - Repair buffers that the global-route step places on long wires can
+       land over a macro block or in a full channel between macros, beyond
+       the legalizer's default reach of 27 um (run 17 stopped with
+       DPL-0036).
+     - medium
+     - The step's legalizations reach 60 um, past the middle of the widest
+       macro block (66.5 um), and list the cells over macros first.
+     - the global-route step of run 18.

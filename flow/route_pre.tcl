@@ -20,8 +20,8 @@ set_global_routing_layer_adjustment M4-M7 0.25
 # reaches 500 sites and 100 rows, 27 um each way, while the macro blocks of
 # the east half are up to 66.5 um wide (CAND1 with CAND2, TIN1 with TOUT0)
 # with 10 um channels between them: in run 17 one such buffer
-# (u_back/u_candidates/wire29027) found no free site in reach and the step
-# stopped (DPL-0036). Each legalization of this step reaches 60 um, past
+# (u_back/u_candidates/wire29027) stood at (427.2, 138.8) over TIN1 and
+# TOUT0, about 30 um from a free site, and the step stopped (DPL-0036). Each legalization of this step reaches 60 um, past
 # the middle of any macro block, and lists first the movable cells that
 # stand over a macro.
 set ::geoduck_dpl_reach_um 60

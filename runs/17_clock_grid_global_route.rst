@@ -65,11 +65,27 @@ The step then stopped in the legalization that follows the slew repair::
 
 One of the 205 buffers that ``repair_design`` placed on a long net found no
 free site within 27 um, the legalizer's window. The flow writes no database
-on this error, so the buffer's location and the net were not read, and the
-cause is not known. Run 12's grid, tree and repair legalized 144 such
+on this error, so the buffer's location was read in a repeat of the step,
+described below. Run 12's grid, tree and repair legalized 144 such
 repairs without a failure. The next run of the flow must reach this point
 with the buffer's location reported (for example from a pre-legalization
 hook) before detailed routing is started.
+
+The step was repeated on the same tree-step database and thread count,
+with a hook that reports the buffer and legalizes again with a wider
+window. The result was the same buffer, at (427.19, 138.78) um on the
+core's top row, over TIN1 and TOUT0, which abut into a block 66.5 um
+wide. The nearest free site lay about 30 um west, outside the default
+window of 500 sites and 100 rows::
+
+   REPRO before: wire29027 at 427.194 138.78
+   [INFO DPL-0005] Max displacement: +/- 1111 sites horizontally, +/- 222 rows vertically.
+   Diamond Move Failure:              0
+   max displacement           33.4 u
+   REPRO after: wire29027 at 394.038 138.51
+
+The global-route step's legalizations now use a 60 um window
+(flow/route_pre.tcl), past the middle of the widest macro block.
 
 4. Not checked
 ==============
