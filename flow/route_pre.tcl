@@ -7,9 +7,15 @@
 # the first detailed-routing pass, mostly end-of-line and short markers on
 # M2 and M3, where the cell pins are reached. More of M2 and M3 is kept
 # back here for pin access, and the placer does not see it.
+#
+# Run 18 ended global routing with four overflowing gcells, one track each,
+# at the edges of TIN0 and TIN1, where the staging port's read data leaves
+# the macros' pins and crosses TIN0 on M6. M4 to M7 were 6% to 22% used
+# over the whole core, so they keep back 0.15 instead of the platform's
+# 0.25, which adds one M6 track to each of those gcells.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # --------------------------------------------------------------------------
 # Legalizer reach during the repairs of the global-route step
