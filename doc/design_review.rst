@@ -347,3 +347,22 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - The step's legalizations reach 60 um, past the middle of the widest
        macro block (66.5 um), and list the cells over macros first.
      - the global-route step of run 18.
+   * - DR-30
+     - The top part of the ``clk`` tree is routed at double width on M2 to
+       M7, and the kit marks those layers ``RECTONLY``. Run 18's detailed
+       route ended on 18 to 26 ``Rect Only`` markers on three of its nets,
+       where the wide wires come down to the buffers on M4 and M5.
+     - high
+     - Double spacing on every layer, and double width on M6 and M7 only,
+       which carry the top part's long runs, in ``flow/clock_top.tcl``. Not yet run.
+     - the next routed run.
+   * - DR-31
+     - The revision's own ``[[timing.port]]`` entry of 470 ps for the
+       coefficient outputs does not bind in sign-off, which takes the
+       included catch-all of 355 ps first, although its help says that an
+       entry after the catch-all can tighten it (run 19).
+     - medium
+     - ``eco/port_budget.tcl`` holds every coefficient output to at least
+       470 ps of output delay in ``make check-revision``. It fails on a
+       copy of the SDC at 355 ps.
+     - run 19, on the edited database and the 355 ps copy.

@@ -425,7 +425,7 @@ commit ``37ac40b``, which takes the temporal input port's beats in one
 register stage. Its skid buffer had its output ready tied high, so the skid
 entry was dead logic, and its constant enable net broke the slew limit on
 257 loads in run 11's electrical report. The port's cycle behaviour is
-unchanged. The freeze moved a second time, to the commit that removes the
+unchanged. The freeze moved a second time, to commit ``5f13cbe``, which removes the
 ``enable`` input of the dead-zone quantizer and the dequantizer. Every one
 of their twelve instances tied it high, since their clocks are gated
 instead, and hierarchical synthesis keeps the two modules, so that each

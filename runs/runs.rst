@@ -29,7 +29,12 @@ database with the flow of later commits, and their slacks are the flow's
 own against its margins of 15 ps (setup) and 10 ps (hold). Run 14 measured
 only the static drop of trial grids on run 11's placement, and run 15 the
 routing of the timing ECO, which did not finish on the whole block; they
-have no row.
+have no row. Run 18 is ``make signoff`` with the designed tree and the new
+grid, whose detailed route stopped on markers of the tree's wide wires;
+its figures are the flow's own after global-route repair, and its DRC
+figure is the router's count at its last iteration. Run 19 is the I/O
+revision's edits on run 12, timed like run 16, whose routing did not
+finish.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -50,4 +55,6 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 13  37ac40b, 4 lanes      clock tree  +15.1      0            +10.0     not run            -       not read
 16  e1ad06d, 4 lanes      revision    5.1        0            4.9       not read           -       not read
 17  37ac40b, 4 lanes      global rt.  not read   not read     not read  0                  -       not read
+18  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  26      not read
+19  37ac40b, 4 lanes      revision    5.7        0            10.0      not read           -       not read
 === ===================== =========== ========== ============ ========= ================== ======= =============
