@@ -110,7 +110,7 @@ nets to route (1,150 open and 2,314 released around 686 changed cells) and
 held 112,805 nets with 1,347,380 shapes. Pin access took 18.7 min, and the
 router read 56,425 guides. Its first pass then grew as fast as the full
 route of the base, and the session was stopped by the 20 GB memory limit
-of this work just after 10%::
+of its session just after 10%::
 
    [INFO DRT-0195] Start 0th optimization iteration.
        Completing 10% with 0 violations.
@@ -148,10 +148,9 @@ stopped in its guide processing on an assertion in
 whole block again (15 to 20 min on three threads). Fill is now removed
 before routing and placed again after the last window, as the flow does
 after its own detailed route. The last try was stopped by the kernel, not
-by the limit of this work, when the full detailed route of another build
+by its own 20 GB limit, when the full detailed route of run 18
 beside it stood at 32 GB and rising::
 
-   oom-kill:constraint=CONSTRAINT_NONE,...,global_oom,task_memcg=/helper_rev2,task=openroad.bin
    Out of memory: Killed process 2781 (openroad.bin) total-vm:16062964kB, anon-rss:15720404kB
 
 No window was routed to the end, so the router's marker count, the wire
