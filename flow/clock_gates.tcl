@@ -105,7 +105,11 @@ proc gate_candidates {tap} {
 }
 
 # Each gate onto the nearest-timed net within reach. The wire from the net
-# costs about 0.2 ps a micron at the slow corner.
+# costs about 0.2 ps a micron at the slow corner. The reach is 60 um from
+# the net's driver: the L-2 engine gate, hung 88 um from a level-2 buffer,
+# read 57.8 ps of clock-pin slew at TT at the tree step and 68.9 ps with
+# global-route parasitics, against 60 ps (run 20), while gates within 36 um
+# read under 45 ps.
 set old_nets {}
 foreach gate [lsort [array names gate_count]] {
     set inst  [$gate_block findInst $gate]
@@ -119,7 +123,7 @@ foreach gate [lsort [array names gate_count]] {
     foreach candidate [gate_candidates [lindex $clock_taps $tap_index]] {
         lassign $candidate net arrival x y
         set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $gate_dbu}]
-        if {$distance > 120.0} {
+        if {$distance > 60.0} {
             continue
         }
         set error [expr {abs($arrival + 0.2 * $distance - $wanted) + 0.05 * $distance}]
@@ -128,7 +132,7 @@ foreach gate [lsort [array names gate_count]] {
         }
     }
     if {$best eq ""} {
-        error "no register-tree net within 120 um of $gate"
+        error "no register-tree net within 60 um of $gate"
     }
     lassign $best net error arrival distance
     set old [$clock getNet]
