@@ -93,14 +93,21 @@ export MAX_ROUTING_LAYER       = M7
 # Timing ECO on the routed database
 # --------------------------------------------------------------------------
 
-# The timing ECO (eco_step.tcl) runs as the density fill step's POST hook
-# only when POST_DENSITY_FILL_TCL is given on make's command line. Its
-# edits met timing in its own report, but the routing of the changed nets
-# has not been finished on the whole block (run 15), so the flow does not
-# run it by default.
-export GEODUCK_ECO_HOLD_MARGIN = 10
+# The timing ECO (eco_step.tcl) runs as the density fill step's POST hook:
+# slew repair with the scan enable's case lifted, hold and setup repair
+# with extracted wires, and routing of the changed nets alone (run 21).
+# Its hold margin covers the difference between its extraction and
+# sign-off's, 0.3 ps at FF on run 21 (-0.8 against -0.5 ps).
+export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/eco_step.tcl
+export GEODUCK_ECO_HOLD_MARGIN = 3
 export GEODUCK_ECO_SETUP_MARGIN = 5
+export GEODUCK_ECO_SLEW_MARGIN = 5
 export GEODUCK_ECO_SETUP_SEQUENCE = unbuffer,vt_swap,sizeup,swap,buffer
+
+# The ECO's router held 26 GB on four threads in its first pass on run
+# 21's database (run 23). It runs on eight, a count of its own, so that its
+# routing repeats whatever NUM_CORES the flow runs with.
+export GEODUCK_ECO_THREADS     = 8
 
 # The density fill step erases FILL_CELLS, a routing variable, before its
 # hook runs, so the ECO's routing session reads its own copy

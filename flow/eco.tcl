@@ -85,6 +85,21 @@ foreach bterm [$block getBTerms] {
 puts "ECO $added_ports port buffers"
 
 # --------------------------------------------------------------------------
+# Slew and capacitance
+# --------------------------------------------------------------------------
+
+# Both modes hold scan_en constant, so design repair leaves the scan-enable
+# tree of flow/scan_enable_tree.tcl alone, and its upper levels drive
+# buffers 100 um and more away (run 21: 0.53 ns at scan_en_tree_2_1/A,
+# against 0.32 ns at SS). Its case is lifted for this repair only. Other
+# nets that the extracted wires take over the limit are repaired too. The
+# margin, in percent, leaves room for the routed wires of the new cells.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(GEODUCK_ECO_SLEW_MARGIN) \
+    -cap_margin $::env(GEODUCK_ECO_SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
 # Hold at every corner, then setup
 # --------------------------------------------------------------------------
 

@@ -4,9 +4,11 @@
 # ==========================================================================
 
 # The ECO needs sessions without the routed SDC (see eco.tcl). Each one
-# is timed on its own, to follow the router's peak memory.
+# is timed on its own, to follow the router's peak memory. The thread
+# count is the ECO's own, so that its routing repeats whatever NUM_CORES
+# the flow runs with.
 foreach script {eco.tcl eco_route.tcl} {
     exec /usr/bin/time -f "ECO session $script: %e s, peak %M KB" \
-        openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        openroad -exit -no_init -no_splash -threads $::env(GEODUCK_ECO_THREADS) \
         [file join [file dirname [info script]] $script] >@ stdout 2>@ stderr
 }
