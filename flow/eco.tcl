@@ -18,6 +18,45 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 eco_timing $eco_spef
 eco_report before
 
+# Hold left on port inputs
+# repair_timing stops on a few port inputs whose register D nets also carry
+# setup-critical internal paths (RSZ-0064). The delay goes on the port's
+# own buffer output instead, which carries only that port's paths, until
+# hold_left ps are left for the routed wires of the new cells.
+proc eco_port_hold {label hold_left rounds} {
+    global block
+    set hold_cell BUFx2_ASAP7_75t_R
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ports {}
+        foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_left] {
+            set start [get_property $end startpoint]
+            if {[$start is_top_level_port]} {
+                dict set ports [sta::get_full_name $start] 1
+            }
+        }
+        if {[dict size $ports] == 0} {
+            break
+        }
+        foreach name [dict keys $ports] {
+            set net [[$block findBTerm $name] getNet]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    foreach pin [$inst getITerms] {
+                        if {[$pin isOutputSignal]} {
+                            set net [$pin getNet]
+                        }
+                    }
+                }
+            }
+            set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+            insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
+                -buffer_name eco_hold_${safe}_$label$round -net_name eco_hold_${safe}_$label$round
+            puts "ECO hold delay on $name, $label round $round"
+        }
+    }
+}
+
 # --------------------------------------------------------------------------
 # Cells before the edits
 # --------------------------------------------------------------------------
@@ -30,10 +69,17 @@ foreach inst [$block getInsts] {
     set eco_master([$inst getName]) [[$inst getMaster] getName]
 }
 
-# Nets that the repair changes are estimated from their placement; the
-# others keep their extracted parasitics. With the global route as the
-# source, insert_buffer stops in the detailed placer (SIGFPE in
-# pointOffMacro).
+# Port inputs first, on the extracted wires alone. Once the source below
+# is set, the repairs time every net from its placement, not only the
+# changed ones: scan_in[0] to u_front/u_l1_output/entry[209] SI read
+# -0.8 ps extracted before the ECO, at least +3.7 ps in the repair, and
+# -2.0 ps after the ECO's route, where a placement estimate reads +16.3 ps
+# (run 21). One round, since the new nets have no parasitics yet.
+eco_port_hold extracted_ 5 1
+
+# Nets that the repair changes are estimated from their placement. With
+# the global route as the source, insert_buffer stops in the detailed
+# placer (SIGFPE in pointOffMacro).
 global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -110,42 +156,8 @@ repair_timing -setup -setup_margin $::env(GEODUCK_ECO_SETUP_MARGIN) \
     -sequence $::env(GEODUCK_ECO_SETUP_SEQUENCE) -verbose
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-# Hold left on port inputs
-# repair_timing stops on a few port inputs whose register D nets also carry
-# setup-critical internal paths (RSZ-0064). The delay goes on the port's
-# own buffer output instead, which carries only that port's paths, until
-# 5 ps are left for the routed wires of the new cells.
-set hold_cell BUFx2_ASAP7_75t_R
-set hold_left 5
-for {set round 1} {$round <= 3} {incr round} {
-    set ports {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_left] {
-        set start [get_property $end startpoint]
-        if {[$start is_top_level_port]} {
-            dict set ports [sta::get_full_name $start] 1
-        }
-    }
-    if {[dict size $ports] == 0} {
-        break
-    }
-    foreach name [dict keys $ports] {
-        set net [[$block findBTerm $name] getNet]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                foreach pin [$inst getITerms] {
-                    if {[$pin isOutputSignal]} {
-                        set net [$pin getNet]
-                    }
-                }
-            }
-        }
-        set safe [regsub -all {[^A-Za-z0-9_]} $name _]
-        insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
-            -buffer_name eco_hold_${safe}_$round -net_name eco_hold_${safe}_$round
-        puts "ECO hold delay on $name, round $round"
-    }
-}
+# Hold left on port inputs, with the estimates of the repairs
+eco_port_hold "" 5 3
 eco_report repaired
 
 # --------------------------------------------------------------------------
