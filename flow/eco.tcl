@@ -69,18 +69,22 @@ foreach inst [$block getInsts] {
     set eco_master([$inst getName]) [[$inst getMaster] getName]
 }
 
+# Nets that the edits change are routed globally again from here on.
+global_route -start_incremental
+
 # Port inputs first, on the extracted wires alone. Once the source below
 # is set, the repairs time every net from its placement, not only the
 # changed ones: scan_in[0] to u_front/u_l1_output/entry[209] SI read
 # -0.8 ps extracted before the ECO, at least +3.7 ps in the repair, and
 # -2.0 ps after the ECO's route, where a placement estimate reads +16.3 ps
-# (run 21). One round, since the new nets have no parasitics yet.
+# (run 21). One round, since the new nets have no parasitics yet. Edits
+# made before the incremental global route starts get no guides and stay
+# unrouted (run 21: 2 nets without wires).
 eco_port_hold extracted_ 5 1
 
 # Nets that the repair changes are estimated from their placement. With
 # the global route as the source, insert_buffer stops in the detailed
 # placer (SIGFPE in pointOffMacro).
-global_route -start_incremental
 est::set_parasitics_src placement
 
 # --------------------------------------------------------------------------

@@ -214,15 +214,15 @@ foreach {net special wire terms} $held {
     }
 }
 
-set unrouted 0
+set unrouted {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        incr unrouted
+        lappend unrouted [$net getName]
     }
 }
-if {$unrouted} {
-    error "ECO route: $unrouted nets without wires"
+if {[llength $unrouted]} {
+    error "ECO route: [llength $unrouted] nets without wires: [lrange $unrouted 0 19]"
 }
 
 # --------------------------------------------------------------------------
