@@ -31,24 +31,51 @@ proc eco_port_hold {label hold_left rounds} {
         foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_left] {
             set start [get_property $end startpoint]
             if {[$start is_top_level_port]} {
-                dict set ports [sta::get_full_name $start] 1
+                dict lappend ports [sta::get_full_name $start] \
+                    [sta::get_full_name [get_property $end endpoint]]
             }
         }
         if {[dict size $ports] == 0} {
             break
         }
-        foreach name [dict keys $ports] {
-            set net [[$block findBTerm $name] getNet]
+        # The delay goes behind the port's buffer on the missed paths. A
+        # port can also have a buffer with no load (run 21: input3264 on
+        # scan_in[0], beside the stitch's scan_in_buffer_0), and a delay
+        # there mends nothing. A buffer whose output reaches a missed
+        # endpoint comes first, then the one with the most loads.
+        dict for {name ends} $ports {
+            set net  [[$block findBTerm $name] getNet]
+            set best ""
+            set best_rank -1
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[string match BUF* [[$inst getMaster] getName]]} {
-                    foreach pin [$inst getITerms] {
-                        if {[$pin isOutputSignal]} {
-                            set net [$pin getNet]
+                if {![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach pin [$inst getITerms] {
+                    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+                        continue
+                    }
+                    set out   [$pin getNet]
+                    set loads [expr {[llength [$out getITerms]] - 1}]
+                    set rank  $loads
+                    foreach load [$out getITerms] {
+                        set load_name [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
+                        if {[lsearch -exact $ends $load_name] >= 0} {
+                            set rank [expr {$loads + 1000000}]
                         }
+                    }
+                    if {$loads > 0 && $rank > $best_rank} {
+                        set best $out
+                        set best_rank $rank
                     }
                 }
             }
+            if {$best eq ""} {
+                puts "ECO no loaded buffer behind $name"
+                continue
+            }
+            set net $best
             set safe [regsub -all {[^A-Za-z0-9_]} $name _]
             insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
                 -buffer_name eco_hold_${safe}_$label$round -net_name eco_hold_${safe}_$label$round
