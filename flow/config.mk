@@ -93,12 +93,14 @@ export MAX_ROUTING_LAYER       = M7
 # Timing ECO on the routed database
 # --------------------------------------------------------------------------
 
-# The timing ECO (eco_step.tcl) runs as the density fill step's POST hook:
+# The timing ECO (eco_step.tcl) is the density fill step's POST hook:
 # slew repair with the scan enable's case lifted, hold and setup repair
-# with extracted wires, and routing of the changed nets alone (run 21).
-# Its hold margin covers the difference between its extraction and
-# sign-off's, 0.3 ps at FF on run 21 (-0.8 against -0.5 ps).
+# with extracted wires, and routing of the changed nets alone. It runs only
+# with GEODUCK_ECO = 1, since its route left DRC markers (run 21). Its hold
+# margin covers the difference between its extraction and sign-off's,
+# 0.3 ps at FF on run 21 (-0.8 against -0.5 ps).
 export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/eco_step.tcl
+export GEODUCK_ECO            ?= 0
 export GEODUCK_ECO_HOLD_MARGIN = 3
 export GEODUCK_ECO_SETUP_MARGIN = 5
 export GEODUCK_ECO_SLEW_MARGIN = 5
