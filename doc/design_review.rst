@@ -117,8 +117,8 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        buffers and wire on each level, local trees from the builder below
        the taps, and the early taps padded to the mean arrival.
      - the port-register spread script at the tree step (run 13) and the
-       sign-off clocks check of the first routed run with that tree, which
-       has not been made yet.
+       sign-off clocks check of run 21, the first routed run with that
+       tree: 19.7, 14.5 and 13.2 ps at SS, TT and FF.
    * - DR-10
      - Two single-port 64-bit banks written at one 128-bit beat per cycle
        have no read slot for the L-2 residual.
@@ -244,8 +244,8 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - medium
      - East-west runs of the top part use M6 between its strap pairs, and
        north-south drops use M7.
-     - the tree-step run (run 13) and sign-off routing of the first routed
-       run with the designed tree, not made yet.
+     - the tree-step run (run 13) and run 21, whose detailed route ended
+       with no marker and whose sign-off drc and clocks checks passed.
    * - DR-20
      - With the macro power taken from the SRAM views alone, run 11 scales
        to 2.1% to 2.8% of drop on VDD, above the 2% target, and the grid's
@@ -255,7 +255,8 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        macros and the east zone, and its model is calibrated against the
        measured drop.
      - sign-off ir: run 12 measures the corrected basis on the old grid,
-       the grid run (run 14) the new grid on a placed database.
+       the grid run (run 14) the new grid on a placed database, and run 21
+       the new grid routed: 1.66% on VDD and 1.50% on VSS.
    * - DR-21
      - The plan held 52% utilization without saying of what. Run 11 routed
        at 53.9%, and a check that held the routed figure to 52% would fail
@@ -286,7 +287,7 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        local trees are built, and the early taps are padded at their
        inputs.
      - the tree-step run record (run 13) and the sign-off clocks check of
-       the first routed run with that tree, not made yet.
+       run 21.
    * - DR-24
      - The die was 3.91:1, and its area moved with each synthesis because
        the floorplan step derived the outline again from the netlist.
@@ -354,8 +355,8 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        where the wide wires come down to the buffers on M4 and M5.
      - high
      - Double spacing on every layer, and double width on M6 and M7 only,
-       which carry the top part's long runs, in ``flow/clock_top.tcl``. Not yet run.
-     - the next routed run.
+       which carry the top part's long runs, in ``flow/clock_top.tcl``.
+     - run 21: its detailed route ended with no marker in seven passes.
    * - DR-31
      - The revision's own ``[[timing.port]]`` entry of 470 ps for the
        coefficient outputs does not bind in sign-off, which takes the
@@ -365,4 +366,31 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - ``eco/port_budget.tcl`` holds every coefficient output to at least
        470 ps of output delay in ``make check-revision``. It fails on a
        copy of the SDC at 355 ps.
-     - run 19, on the edited database and the 355 ps copy.
+     - run 19, on the edited database and the 355 ps copy. Tried again
+       with sign-off 1.6d on run 21's database: the sdc check passed with
+       the SDC at 355 ps as at 470 ps, so the fault stands.
+   * - DR-32
+     - The clock-gate step hung the L-2 output's engine gate (1,531
+       registers) 88 um from a level-2 buffer of the top part, and its
+       clock pin read 68.9 ps of slew at TT with global-route parasitics,
+       against 60 ps (run 20).
+     - medium
+     - Gates hang on a net within 60 um of its driver
+       (``flow/clock_gates.tcl``). The engine gate's registers are then
+       clocked about 16 ps later, which costs about 4,600 hold buffers at
+       the tree step.
+     - runs 20 to 22 at global route, and the sign-off clocks check of
+       run 21: 46.3 ps worst at TT.
+   * - DR-33
+     - Both modes hold ``scan_en`` constant, so design repair leaves the
+       scan-enable tree alone, and its upper levels drive buffers 100 um
+       and more from one ``BUFx12f``: 13 of its inputs were over the
+       0.32 ns slew limit after routing, up to 0.53 ns (run 21).
+     - medium
+     - The timing ECO on the routed database lifts the scan enable's case
+       for its slew repair. Its route left DRC markers, so it is off and
+       the misses stay open in ``signoff/pending``. The tree script itself
+       still builds the long upper levels; a build that repeats its upper
+       nets has not been made.
+     - run 21: the electrical check passed after the ECO of ``1cf984d``,
+       whose drc check failed.

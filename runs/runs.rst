@@ -34,7 +34,14 @@ grid, whose detailed route stopped on markers of the tree's wide wires;
 its figures are the flow's own after global-route repair, and its DRC
 figure is the router's count at its last iteration. Run 19 is the I/O
 revision's edits on run 12, timed like run 16, whose routing did not
-finish.
+finish. Runs 20 to 22 compare the reach of the clock-gate step up to
+global route, with the flow's own figures. Run 21 is then routed and timed
+by the whole sign-off (first row), and built again from the fill step on
+with the timing ECO of commit ``1cf984d`` as the density fill step's hook
+(second row: slacks from the ECO's own report after its route, DRC from
+the sign-off deck in 171 of 855 windows). Run 23 is the ECO's edits on run 21's routed
+database, timed by the ECO's own report, whose routing was stopped after
+its first pass.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -57,4 +64,10 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 17  37ac40b, 4 lanes      global rt.  not read   not read     not read  0                  -       not read
 18  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  26      not read
 19  37ac40b, 4 lanes      revision    5.7        0            10.0      not read           -       not read
+20  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  -       not read
+21  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  -       not read
+21  5f13cbe, 4 lanes      routed      +10.1      0            -0.5      0                  0       14,303
+21  5f13cbe, 4 lanes      routed, ECO +7.0       0            -2.0      0                  43,788  not read
+22  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  -       not read
+23  5f13cbe, 4 lanes      ECO edits   +10.1      0            +3.0      not read           -       not read
 === ===================== =========== ========== ============ ========= ================== ======= =============
