@@ -169,8 +169,13 @@ of that rail (33 points a rail). The top level must land its bump array, or
 its own grid, on the block's M9 straps at least that densely. The drop
 figure of the block holds only under that assumption, and the top level
 adds its own drop from the bumps to those points. The SRAM macros are
-taken at the power of their views, which assume an ungated clock. Power
-and drop figures are given in the README with the run that made them.
+taken at the power of their views, which assume an ungated clock. Under
+that assumption run 21 read a static drop of 1.66% of VDD (11.6 mV) and
+1.50% on VSS (10.5 mV) inside the block, at BASE0, and 100.8 mW at TT on
+the workload, 63.6 mW of it in the SRAM macros; the top level's budget
+for its own drop is what remains of its supply tolerance after that share.
+Power and drop figures are given in the README with the run that made
+them.
 
 Test
 ====

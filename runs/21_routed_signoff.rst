@@ -220,15 +220,28 @@ redid the density fill step, whose hook printed ``ECO stage off
 (GEODUCK_ECO = 0)``, the final report, the GDS and the sign-off. With the
 ECO off, the final database is the routed database with fill, as in
 section 4, and the pending list holds the two open items (``slack`` and
-``electrical``) with their attempts. That sign-off had not ended when
-this record was written.
+``electrical``) with their attempts. The final report took 7 minutes and
+the sign-off (``-j 12``, ``--record``, written to ``runs/signoff.csv``)
+21 minutes. It gave::
+
+   SIGNOFF OPEN geoduck_res (not signed off): 26 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every figure of section 4 again: setup +10.1 / +161.4 / +214.8 ps,
+hold +11.3 / +5.5 / -0.5 ps at SS / TT / FF, 24 / 11 / 10 pins over the
+slew limit, VDD drop 1.66%, port-register skew 19.7 ps at SS, clock-pin
+slew 46.3 ps at TT, 105,696 cells, 0.838 m of wire, 100.8 mW. The GDS has
+the same size as section 4's (171,134,784 bytes). OpenSTA on this final
+database with the flow's extraction and the revision's SDC read +160.2 ps
+at SS on the coefficient outputs at 470 ps (``l1_last``).
 
 7. Not checked
 ==============
 
 The I/O revision was not built on run 21, and the hand-off views were not
 written from it. The scan shift simulation and the four-state check did
-not end on run 21's final database (section 4). The port-register spread
+not end on run 21's final database before this record (section 4); the
+``make check-routed`` of section 6 had not ended either. The port-register spread
 script was not run at TT. ``.ci/run`` was not measured again. A rewrite
 of the DEF's short wire ends ahead of the GDS step was tried on the
 ``1cf984d`` database outside the flow: it took the GDS misses from 10 to
