@@ -235,13 +235,22 @@ the same size as section 4's (171,134,784 bytes). OpenSTA on this final
 database with the flow's extraction and the revision's SDC read +160.2 ps
 at SS on the coefficient outputs at 470 ps (``l1_last``).
 
+The own scripts of ``make check-placed`` and ``make check-routed`` then
+all passed::
+
+   FLOORPLAN CHECK PASS                         (placed and final databases)
+   PASS  slvt_share       1.3% (1342 SLVT of 105696 cells; at most 25%)
+   PORT SPREAD PASS clk corner=slow spread=25.9 ps limit=44.4 ps
+   PORT SPREAD PASS clk corner=fast spread=15.1 ps limit=44.4 ps
+   TRACE PASS chains=16 longest=856 flops=12948
+   SCAN SHIFT PASS chains=16 longest=856 flops=12948
+   XCHECK PASS
+
 7. Not checked
 ==============
 
-The I/O revision was not built on run 21, and the hand-off views were not
-written from it. The scan shift simulation and the four-state check did
-not end on run 21's final database before this record (section 4); the
-``make check-routed`` of section 6 had not ended either. The port-register spread
+The I/O revision's build on run 21 had not ended when this record was
+written, and the hand-off views were not written from run 21. The port-register spread
 script was not run at TT. ``.ci/run`` was not measured again. A rewrite
 of the DEF's short wire ends ahead of the GDS step was tried on the
 ``1cf984d`` database outside the flow: it took the GDS misses from 10 to
