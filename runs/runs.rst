@@ -39,7 +39,9 @@ global route, with the flow's own figures. Run 21 is then routed and timed
 by the whole sign-off (first row), and built again from the fill step on
 with the timing ECO of commit ``1cf984d`` as the density fill step's hook
 (second row: slacks from the ECO's own report after its route, DRC from
-the sign-off deck in 171 of 855 windows). Run 23 is the ECO's edits on run 21's routed
+the sign-off deck in 171 of 855 windows). Its third row is the I/O
+revision built on its final database, timed by the revision's whole
+sign-off, with the DRC figure of the routing check. Run 23 is the ECO's edits on run 21's routed
 database, timed by the ECO's own report, whose routing was stopped after
 its first pass.
 
@@ -68,6 +70,7 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 21  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  -       not read
 21  5f13cbe, 4 lanes      routed      +10.1      0            -0.5      0                  0       14,303
 21  5f13cbe, 4 lanes      routed, ECO +7.0       0            -2.0      0                  43,788  not read
+21  5f13cbe, 4 lanes      revision    +10.1      0            -1.5      0                  29      not read
 22  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  -       not read
 23  5f13cbe, 4 lanes      ECO edits   +10.1      0            +3.0      not read           -       not read
 === ===================== =========== ========== ============ ========= ================== ======= =============
