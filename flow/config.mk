@@ -80,7 +80,7 @@ export SETUP_SLACK_MARGIN      = 15
 # Routing
 # --------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_pre.tcl
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/rc.tcl
 # The ASAP7 technology LEF has no antenna rules, and the checks that the
 # repair steps run took over 20 minutes at this size to find nothing
@@ -133,8 +133,8 @@ STAMP_cts                      = $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tc
                                  $(FLOW_DIR)/clock_top.tcl $(FLOW_DIR)/clock_balance.tcl \
                                  $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl \
                                  $(FLOW_DIR)/scan_enable_tree.tcl
-STAMP_route                    = $(FLOW_DIR)/route_pre.tcl
-STAMP_eco                      = $(FLOW_DIR)/eco_step.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl \
+STAMP_route                    = $(FLOW_DIR)/global_route_pre.tcl $(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/port_hold.tcl
+STAMP_eco                      = $(FLOW_DIR)/eco_step.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_hold.tcl $(FLOW_DIR)/eco_route.tcl \
                                  $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/global_connect.tcl
 
 ifneq ($(WORK_HOME),)

@@ -18,68 +18,12 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 eco_timing $eco_spef
 eco_report before
 
-# Hold left on port inputs
-# repair_timing stops on a few port inputs whose register D nets also carry
-# setup-critical internal paths (RSZ-0064). The delay goes on the port's
-# own buffer output instead, which carries only that port's paths, until
-# hold_left ps are left for the routed wires of the new cells.
+# Hold left on port inputs: a delay cell behind a port's buffer, in rounds
+source [file join [file dirname [info script]] port_hold.tcl]
 proc eco_port_hold {label hold_left rounds} {
-    global block
-    set hold_cell BUFx2_ASAP7_75t_R
     for {set round 1} {$round <= $rounds} {incr round} {
-        set ports {}
-        foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_left] {
-            set start [get_property $end startpoint]
-            if {[$start is_top_level_port]} {
-                dict lappend ports [sta::get_full_name $start] \
-                    [sta::get_full_name [get_property $end endpoint]]
-            }
-        }
-        if {[dict size $ports] == 0} {
+        if {![port_hold_round eco_$label$round $hold_left]} {
             break
-        }
-        # The delay goes behind the port's buffer on the missed paths. A
-        # port can also have a buffer with no load (run 21: input3264 on
-        # scan_in[0], beside the stitch's scan_in_buffer_0), and a delay
-        # there mends nothing. A buffer whose output reaches a missed
-        # endpoint comes first, then the one with the most loads.
-        dict for {name ends} $ports {
-            set net  [[$block findBTerm $name] getNet]
-            set best ""
-            set best_rank -1
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![string match BUF* [[$inst getMaster] getName]]} {
-                    continue
-                }
-                foreach pin [$inst getITerms] {
-                    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
-                        continue
-                    }
-                    set out   [$pin getNet]
-                    set loads [expr {[llength [$out getITerms]] - 1}]
-                    set rank  $loads
-                    foreach load [$out getITerms] {
-                        set load_name [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
-                        if {[lsearch -exact $ends $load_name] >= 0} {
-                            set rank [expr {$loads + 1000000}]
-                        }
-                    }
-                    if {$loads > 0 && $rank > $best_rank} {
-                        set best $out
-                        set best_rank $rank
-                    }
-                }
-            }
-            if {$best eq ""} {
-                puts "ECO no loaded buffer behind $name"
-                continue
-            }
-            set net $best
-            set safe [regsub -all {[^A-Za-z0-9_]} $name _]
-            insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
-                -buffer_name eco_hold_${safe}_$label$round -net_name eco_hold_${safe}_$label$round
-            puts "ECO hold delay on $name, $label round $round"
         }
     }
 }
