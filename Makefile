@@ -158,6 +158,9 @@ help:
 	@echo "check-placed                                         signoff --early and own checks on the detailed-placed database"
 	@echo "check-routed                                         own scripts on the final database"
 	@echo "signoff                                              whole sign-off and own scripts, rebuilds to GDS"
+	@echo "revision signoff-revision check-revision             I/O revision on the final base, its sign-off and own scripts"
+	@echo "views                                                hand-off views of one revision (VIEWS_* variables), each read back"
+	@echo "handoff                                              hand-off views of the base and the revision under build/views/"
 	@echo "picture                                              build/$(DESIGN)/layout.png of PICTURE_DB, the final database by default"
 	@echo "clean                                                removes build/$(DESIGN)"
 

@@ -23,15 +23,39 @@ REVISION_TIME = /usr/bin/time -f "REVISION session $(1): %e s, peak %M KB"
 # Build
 # --------------------------------------------------------------------------
 
-# Pins, buffers, repair, legalization and global route on the final base
-revision-edit: final
-	$(call REVISION_TIME,edit) $(ORFS_REVISION) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_revision
-	ln -sf $(REVISION_RESULTS)/6_revision.odb $(BUILD)/revision_edited.odb
+# The revision's databases are files that make keeps while their inputs
+# stand: the base's final database and the revision's scripts and SDC, by
+# content as in the flow's own stages (flow/config.mk). The phony targets
+# run the base's make first, which does nothing once the base is built, so
+# a sign-off followed by check-revision builds the revision once.
+REVISION_STAMP  := $(BUILD)/stamps/revision.md5
+REVISION_INPUTS := eco/revision.tcl eco/revision_route.tcl eco/revision.mk constraints/func_revision.sdc \
+                   flow/rc.tcl flow/route_pre.tcl flow/global_connect.tcl flow/config.mk
 
-# Detailed route of the touched nets, then the flow's final report and GDS
-revision: revision-edit
+$(REVISION_STAMP): revision_stamp_force
+	@mkdir -p $(dir $@)
+	@{ md5sum $(REVISION_INPUTS); md5sum < $(RESULTS)/6_final.odb; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: revision_stamp_force
+revision_stamp_force:
+
+# Pins, buffers, repair, legalization and global route on the final base
+$(REVISION_RESULTS)/6_revision.odb: $(REVISION_STAMP)
+	$(call REVISION_TIME,edit) $(ORFS_REVISION) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_revision
+
+# Detailed route, then the flow's final report and GDS
+$(REVISION_RESULTS)/6_final.odb: $(REVISION_RESULTS)/6_revision.odb
 	$(call REVISION_TIME,route) $(ORFS_REVISION) run RUN_SCRIPT=$(CURDIR)/eco/revision_route.tcl RUN_LOG_NAME_STEM=6_revision_route
 	$(ORFS_REVISION) do-6_report do-gds
+
+revision-edit: final
+	$(MAKE) --no-print-directory $(REVISION_RESULTS)/6_revision.odb
+	ln -sf $(REVISION_RESULTS)/6_revision.odb $(BUILD)/revision_edited.odb
+
+revision: final
+	$(MAKE) --no-print-directory $(REVISION_RESULTS)/6_final.odb
+	ln -sf $(REVISION_RESULTS)/6_revision.odb $(BUILD)/revision_edited.odb
 	ln -sf $(REVISION_RESULTS)/6_final.odb $(BUILD)/revision.odb
 
 # --------------------------------------------------------------------------
@@ -64,3 +88,14 @@ signoff-revision: revision
 	signoff run $(REVISION_CONFIG) -j $(NUM_CORES) --out build/signoff/revision --record || status=1; \
 	$(MAKE) --no-print-directory check-revision || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Hand-off views of both revisions
+# --------------------------------------------------------------------------
+
+.PHONY: handoff
+handoff: revision
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(REVISION_RESULTS) \
+	    VIEWS_OUT=$(CURDIR)/build/views/revision VIEWS_PIN_ORDER=$(BUILD)/pin_order_revision.txt \
+	    VIEWS_FUNC_SDC=constraints/func_revision.sdc VIEWS_COEFFICIENT_DELAY=470

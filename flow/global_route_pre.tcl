@@ -31,7 +31,8 @@ set ::geoduck_flow_dir [file dirname [info script]]
 
 proc geoduck_port_hold_report {label} {
     set worst {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 40] {
+    foreach end [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 40] {
         set start [get_property $end startpoint]
         if {[$start is_top_level_port]} {
             set name [sta::get_full_name $start]

@@ -16,7 +16,10 @@ proc port_hold_round {label hold_left} {
     set block [ord::get_db_block]
     set hold_cell BUFx2_ASAP7_75t_R
     set ports {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_left] {
+    # From the ports alone: among all endpoints, the worst thousand can all
+    # be internal ones, which the hold margin leaves near 10 ps
+    foreach end [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_left] {
         set start [get_property $end startpoint]
         if {[$start is_top_level_port]} {
             dict lappend ports [sta::get_full_name $start] \

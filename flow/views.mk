@@ -6,11 +6,15 @@
 # The Makefile includes this file after RESULTS and ORFS. A revision is
 # given by its results folder:
 #   make views VIEWS_RESULTS=<results folder> VIEWS_OUT=build/views/<name>
+# with the revision's pin order, functional SDC and coefficient budget
+# (target handoff in the Makefile builds both).
 
 VIEWS_RESULTS   ?= $(RESULTS)
 VIEWS_OUT       ?= $(CURDIR)/build/views/base
 VIEWS_PIN_ORDER ?= $(abspath $(VIEWS_RESULTS)/../../../../pin_order.txt)
 VIEWS_THREADS   ?= 2
+VIEWS_FUNC_SDC  ?= constraints/func.sdc
+VIEWS_COEFFICIENT_DELAY ?= 355
 
 override VIEWS_RESULTS := $(abspath $(VIEWS_RESULTS))
 override VIEWS_OUT     := $(abspath $(VIEWS_OUT))
@@ -104,14 +108,14 @@ $(VIEWS_OUT)/geoduck_res_fast.spef: $(VIEWS_OUT)/geoduck_res_slow.spef
 
 # One corner a session, see timing_model.tcl
 $(VIEWS_OUT)/geoduck_res_%.lib: $(VIEWS_DB) $(VIEWS_OUT)/geoduck_res_%.spef \
-                                $(VIEWS_SCRIPTS)/timing_model.tcl constraints/func.sdc
-	$(call views_write,VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_DB=$< \
+                                $(VIEWS_SCRIPTS)/timing_model.tcl $(VIEWS_FUNC_SDC)
+	$(call views_write,VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_DB=$< VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) \
 	    VIEWS_SPEF=$(VIEWS_OUT)/geoduck_res_$*.spef VIEWS_LIBERTY=$@.new \
 	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/timing_model.tcl)
 
 $(VIEWS_OUT)/geoduck_res_%.sdc: $(VIEWS_DB) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/geoduck_res_$(corner).spef) \
-                                $(VIEWS_SCRIPTS)/constraints.tcl constraints/%.sdc
-	$(call views_write,VIEWS_MODE=$* VIEWS_SLOW_LIBS="$(VIEWS_LIBS_slow)" VIEWS_FAST_LIBS="$(VIEWS_LIBS_fast)" \
+                                $(VIEWS_SCRIPTS)/constraints.tcl constraints/%.sdc $(VIEWS_FUNC_SDC)
+	$(call views_write,VIEWS_MODE=$* VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_SLOW_LIBS="$(VIEWS_LIBS_slow)" VIEWS_FAST_LIBS="$(VIEWS_LIBS_fast)" \
 	    VIEWS_DB=$< VIEWS_SLOW_SPEF=$(VIEWS_OUT)/geoduck_res_slow.spef \
 	    VIEWS_FAST_SPEF=$(VIEWS_OUT)/geoduck_res_fast.spef VIEWS_SDC=$@.new \
 	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/constraints.tcl)
@@ -147,8 +151,8 @@ $(VIEWS_LOGS)/spef_%.pass: $(VIEWS_OUT)/geoduck_res_%.spef $(VIEWS_OUT)/geoduck_
 	    VIEWS_SDC=$(VIEWS_OUT)/geoduck_res_func.sdc VIEWS_SPEF=$< \
 	    $(VIEWS_STA) $(VIEWS_SCRIPTS)/read_parasitics.tcl)
 
-# Only the functional mode holds the coefficient outputs to 355 ps
-$(VIEWS_LOGS)/sdc_func.pass: VIEWS_MODE_CHECK = VIEWS_COEFFICIENT_DELAY=355
+# Only the functional mode holds the coefficient outputs to their budget
+$(VIEWS_LOGS)/sdc_func.pass: VIEWS_MODE_CHECK = VIEWS_COEFFICIENT_DELAY=$(VIEWS_COEFFICIENT_DELAY)
 $(VIEWS_LOGS)/sdc_%.pass: $(VIEWS_OUT)/geoduck_res_%.sdc $(VIEWS_OUT)/geoduck_res.v $(VIEWS_OUT)/pin_order.txt \
                           $(VIEWS_SCRIPTS)/read_constraints.tcl
 	$(call views_check,VIEWS_MODE=$* $(VIEWS_MODE_CHECK) VIEWS_LIBS="$(VIEWS_LIBS_slow)" \
@@ -164,7 +168,7 @@ $(VIEWS_OUT)/README.txt: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)) $(foreach che
 	   echo; \
 	   echo "The timing models are estimates, because the SRAM timing inside rests on"; \
 	   echo "typical-only fakeram views, which sign-off derates by 10%. The models were"; \
-	   echo "written in the func mode without port drivers, one corner a session, and"; \
+	   echo "written in the func mode ($(VIEWS_FUNC_SDC)) without port drivers, one corner a session, and"; \
 	   echo "carry no derate. One extraction serves both corners, since the platform's"; \
 	   echo "rules hold one density model."; \
 	   echo; \

@@ -5,6 +5,11 @@
 
 set repository [file normalize [file join [file dirname [info script]] ../..]]
 set mode $::env(VIEWS_MODE)
+# The revision's functional mode has its own file, its other modes the base's
+set source constraints/$mode.sdc
+if {$mode eq "func"} {
+    set source $::env(VIEWS_FUNC_SDC)
+}
 
 #----------------------------------------------------------------------
 # Both corners with their parasitics
@@ -29,7 +34,7 @@ foreach corner {slow fast} {
 # the coefficient outputs and the timing views' missing drivers stay out
 unset -nocomplain ::env(COEFFICIENT_OUTPUT_DELAY) ::env(OMIT_PORT_DRIVER)
 set ::clock_tree_built 1
-read_sdc $repository/constraints/$mode.sdc
+read_sdc $repository/$source
 
 set written $::env(VIEWS_SDC).written
 write_sdc -no_timestamp $written
@@ -90,10 +95,10 @@ close $file
 
 set output [open $::env(VIEWS_SDC) w]
 puts $output "# geoduck_res constraints of mode $mode for the hand-off views"
-puts $output "# Resolved on the final layout from constraints/$mode.sdc with both corners"
+puts $output "# Resolved on the final layout from $source with both corners"
 puts $output "# loaded. Port budgets count from the -reference_pin register, the one"
 puts $output "# nearest the mean clock arrival. Port drivers are the budgets' own, and"
-puts $output "# the coefficient outputs keep their 355 ps."
+puts $output "# the coefficient outputs keep the budget of that file."
 set missing 0
 foreach command $commands {
     set name [lindex [split [string trim $command]] 0]

@@ -22,7 +22,7 @@ read_db $::env(VIEWS_DB)
 set ::env(OMIT_PORT_DRIVER) 1
 unset -nocomplain ::env(COEFFICIENT_OUTPUT_DELAY)
 set ::clock_tree_built 1
-read_sdc $repository/constraints/func.sdc
+read_sdc $repository/$::env(VIEWS_FUNC_SDC)
 
 # Read after set_load, which would otherwise leave the port nets mistimed
 read_spef $::env(VIEWS_SPEF)
