@@ -11,8 +11,9 @@
 # route step does, with the base's wires in place: it keeps the wires that
 # meet the rules and routes the open nets among them. Its first pass reads
 # about 36 GB at any thread count, as the base's does (39 GB on twelve
-# threads in run 21; 35.7 GB on eight in a trial on run 21's revision), so
-# the revision is routed alone, after the base's sign-off.
+# threads in run 21; 35.7 GB on eight in a trial on run 21's revision,
+# whose first pass left 751 markers), so the revision is routed alone,
+# after the base's sign-off.
 #
 # The route of the revision in run 21 held every other net as special
 # wiring, to route only the touched nets in a few GB: the router then left
@@ -25,7 +26,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 # A thread count of its own, so that the route repeats whatever NUM_CORES
 # the flow runs with
-set_thread_count $::env(GEODUCK_ECO_THREADS)
+set_thread_count $::env(GEODUCK_REVISION_THREADS)
 
 set results $::env(RESULTS_DIR)
 read_db $results/6_revision.odb

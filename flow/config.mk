@@ -111,6 +111,12 @@ export GEODUCK_ECO_SETUP_SEQUENCE = unbuffer,vt_swap,sizeup,swap,buffer
 # routing repeats whatever NUM_CORES the flow runs with.
 export GEODUCK_ECO_THREADS     = 8
 
+# The revision's detailed route (eco/revision_route.tcl) runs over the whole
+# block like the base's, alone after the base's sign-off, on a count of its
+# own as well. Its first pass took 25 minutes on eight threads (run 21's
+# revision).
+export GEODUCK_REVISION_THREADS = 12
+
 # The density fill step erases FILL_CELLS, a routing variable, before its
 # hook runs, so the ECO's routing session reads its own copy
 export GEODUCK_ECO_FILL_CELLS  = $(FILL_CELLS)
