@@ -93,23 +93,30 @@ export MAX_ROUTING_LAYER       = M7
 # Timing ECO on the routed database
 # --------------------------------------------------------------------------
 
-# The timing ECO (eco_step.tcl) is the density fill step's POST hook:
-# slew repair with the scan enable's case lifted, hold and setup repair
-# with extracted wires, and routing of the changed nets alone. It runs only
-# with GEODUCK_ECO = 1, since its route left DRC markers (run 21). Its hold
-# margin covers the difference between its extraction and sign-off's,
-# 0.3 ps at FF on run 21 (-0.8 against -0.5 ps).
+# The timing ECO (eco_step.tcl) is the density fill step's POST hook: hold
+# delays before the endpoints and port inputs under the margins on the
+# extracted wires, slew repair with the scan enable's case lifted, and one
+# plain detailed route over the routed wires. Its extraction read hold
+# 0.3 ps below sign-off's at FF on run 21 (-0.8 against -0.5 ps).
 export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/eco_step.tcl
-export GEODUCK_ECO            ?= 0
+export GEODUCK_ECO            ?= 1
+export GEODUCK_ECO_ENDPOINT_HOLD_MARGIN = 5
+export GEODUCK_ECO_SLEW_MARGIN = 5
+
+# Margins of the I/O revision's repairs (eco/revision.tcl)
 export GEODUCK_ECO_HOLD_MARGIN = 3
 export GEODUCK_ECO_SETUP_MARGIN = 5
-export GEODUCK_ECO_SLEW_MARGIN = 5
 export GEODUCK_ECO_SETUP_SEQUENCE = unbuffer,vt_swap,sizeup,swap,buffer
 
-# The ECO's router held 26 GB on four threads in its first pass on run
-# 21's database (run 23). It runs on eight, a count of its own, so that its
-# routing repeats whatever NUM_CORES the flow runs with.
-export GEODUCK_ECO_THREADS     = 8
+# The ECO's router reads about 41 GB over the whole block, as the flow's
+# own detailed route does on twelve threads (run 24). It runs on a count
+# of its own, so that its routing repeats whatever NUM_CORES the flow runs
+# with.
+export GEODUCK_ECO_THREADS     = 12
+
+# The density fill step erases FILL_CELLS, a routing variable, before its
+# hook runs, so the ECO's routing session reads its own copy
+export GEODUCK_ECO_FILL_CELLS  = $(FILL_CELLS)
 
 # The revision's detailed route (eco/revision_route.tcl) runs over the whole
 # block like the base's, alone after the base's sign-off, on a count of its
@@ -117,9 +124,6 @@ export GEODUCK_ECO_THREADS     = 8
 # revision).
 export GEODUCK_REVISION_THREADS = 12
 
-# The density fill step erases FILL_CELLS, a routing variable, before its
-# hook runs, so the ECO's routing session reads its own copy
-export GEODUCK_ECO_FILL_CELLS  = $(FILL_CELLS)
 
 # --------------------------------------------------------------------------
 # Content stamps

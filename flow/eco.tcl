@@ -53,6 +53,13 @@ global_route -start_incremental
 # unrouted (run 21: 2 nets without wires).
 eco_port_hold extracted_ 5 1
 
+# Register and macro inputs next, on the extracted wires as well. On run 24
+# five SRAM data inputs (wd_in) read up to -1.9 ps at FF after the flow's
+# 10 ps margin at global route. Each endpoint under the margin gets a delay
+# cell before its pin, where setup leaves room for it.
+set eco_hold_delays [endpoint_hold_round eco $::env(GEODUCK_ECO_ENDPOINT_HOLD_MARGIN) 40]
+puts "ECO $eco_hold_delays endpoint hold delays"
+
 # Nets that the repair changes are estimated from their placement. With
 # the global route as the source, insert_buffer stops in the detailed
 # placer (SIGFPE in pointOffMacro).
@@ -120,19 +127,9 @@ repair_design -slew_margin $::env(GEODUCK_ECO_SLEW_MARGIN) \
     -cap_margin $::env(GEODUCK_ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 
-# --------------------------------------------------------------------------
-# Hold at every corner, then setup
-# --------------------------------------------------------------------------
-
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $::env(GEODUCK_ECO_HOLD_MARGIN) \
-    -max_buffer_percent 5 -verbose
-repair_timing -setup -setup_margin $::env(GEODUCK_ECO_SETUP_MARGIN) \
-    -sequence $::env(GEODUCK_ECO_SETUP_SEQUENCE) -verbose
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
-# Hold left on port inputs, with the estimates of the repairs
-eco_port_hold "" 5 3
+# The repairs of the flow's timing are not run here: they would time every
+# net from its placement, which on run 21 read 16 ps better than the
+# extraction on the one hold miss, and setup meets at every corner.
 eco_report repaired
 
 # --------------------------------------------------------------------------
@@ -178,6 +175,44 @@ puts "ECO [llength $changed] cells changed: $new new, $moved moved"
 
 # Nets on the pins of changed cells lose their wires
 array unset touched
+
+# The router draws a few clock wires of the top part at the rule's double
+# width on M6 and M7 (run 24: one M6 piece of clock_level_3_6_net, 64 nm,
+# where the deck wants no even multiple of the 32 nm width, M6.W.3). Such a
+# net loses its double width and its wires, and is routed again at the
+# default width, with the rule's spacing gone too.
+set eco_path  [odb::dbWirePath]
+set eco_piece [odb::dbWirePathShape]
+set eco_walk  [odb::dbWirePathItr]
+set eco_wide  0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set even 0
+    $eco_walk begin [$net getWire]
+    while {[$eco_walk getNextPath $eco_path]} {
+        while {[$eco_walk getNextShape $eco_piece]} {
+            set shape [$eco_piece cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            set width [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+            if {[$layer getName] in {M6 M7} && $width > [$layer getWidth]
+                && $width % (2 * [$layer getWidth]) == 0} {
+                set even 1
+            }
+        }
+    }
+    if {$even} {
+        puts "ECO [$net getName] loses its double width"
+        $net setNonDefaultRule NULL
+        set touched([$net getName]) $net
+        incr eco_wide
+    }
+}
+puts "ECO $eco_wide clock nets with even-width wires"
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -8,13 +8,8 @@
 # count is the ECO's own, so that its routing repeats whatever NUM_CORES
 # the flow runs with.
 #
-# The stage runs only with GEODUCK_ECO = 1. On run 21 its edits closed the
-# slew misses, but its route of the changed nets, with every other net held
-# as special wiring, left 43,788 markers of the sign-off deck in the 171
-# windows drawn (V1 enclosure by M2, M2 and M3 corner spacing) and 10 wire
-# ends that the GDS lacks, where the build without it had none, and its
-# hold delays did not close the one hold miss.
-# Without it, the density fill step's copy of the routed database stands.
+# The stage runs with GEODUCK_ECO = 1, the flow's setting. Without it, the
+# density fill step's copy of the routed database stands.
 if {![info exists ::env(GEODUCK_ECO)] || $::env(GEODUCK_ECO) != 1} {
     puts "ECO stage off (GEODUCK_ECO = [expr {[info exists ::env(GEODUCK_ECO)] ? $::env(GEODUCK_ECO) : {unset}}])"
     return
