@@ -20,6 +20,7 @@ eco_report before
 
 # Hold left on port inputs: a delay cell behind a port's buffer, in rounds
 source [file join [file dirname [info script]] port_hold.tcl]
+source [file join [file dirname [info script]] endpoint_hold.tcl]
 proc eco_port_hold {label hold_left rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         if {![port_hold_round eco_$label$round $hold_left]} {
