@@ -41,7 +41,11 @@ foreach inst [$block getInsts] {
     set eco_master([$inst getName]) [[$inst getMaster] getName]
 }
 
-# Nets that the edits change are routed globally again from here on.
+# Nets that the edits change are routed globally again from here on, with
+# the flow's layers and resource
+source [file join [file dirname [info script]] route_pre.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # Port inputs first, on the extracted wires alone. Once the source below

@@ -93,7 +93,6 @@ filler_placement $::env(GEODUCK_ECO_FILL_CELLS)
 source [file join [file dirname [info script]] global_connect.tcl]
 check_placement -verbose
 
-eco_timing $eco_spef
-eco_report after
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Timing after the route, in a session of its own (eco_after.tcl)

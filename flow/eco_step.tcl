@@ -14,7 +14,7 @@ if {![info exists ::env(GEODUCK_ECO)] || $::env(GEODUCK_ECO) != 1} {
     puts "ECO stage off (GEODUCK_ECO = [expr {[info exists ::env(GEODUCK_ECO)] ? $::env(GEODUCK_ECO) : {unset}}])"
     return
 }
-foreach script {eco.tcl eco_route.tcl} {
+foreach script {eco_extract.tcl eco.tcl eco_route.tcl eco_after.tcl} {
     exec /usr/bin/time -f "ECO session $script: %e s, peak %M KB" \
         openroad -exit -no_init -no_splash -threads $::env(GEODUCK_ECO_THREADS) \
         [file join [file dirname [info script]] $script] >@ stdout 2>@ stderr

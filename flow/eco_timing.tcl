@@ -25,10 +25,17 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
     [$tech findLayer $layer] setResistance $ohms
 }
 
+# Extraction rewrites the database's wires, and the router then broke
+# the routes of nets that no edit had touched (run 24: over a million
+# markers in its first pass, against 751 on the revision's unextracted
+# database). A session that extracts writes no database for the router.
 proc eco_extract {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
+}
+
+proc eco_read_parasitics {spef} {
     foreach scene [sta::scenes] {
         read_spef -corner $scene $spef
     }
@@ -73,7 +80,7 @@ proc eco_report {label} {
 # Port budgets refer to the register nearest the mean clock arrival, so
 # the SDC is read once the extracted wires are in
 proc eco_timing {spef} {
-    eco_extract $spef
+    eco_read_parasitics $spef
     set ::clock_tree_built 1
     read_sdc $::env(GEODUCK_SDC)
     set_propagated_clock [all_clocks]
