@@ -40,6 +40,42 @@ if {[llength $without_guides]} {
 puts "ECO route: $open open nets"
 
 # --------------------------------------------------------------------------
+# Pins without access
+# --------------------------------------------------------------------------
+
+# The router stops with DRT-1231 on a routed pin that its pin access leaves
+# without an access point, here on nets that no edit touched (run 24:
+# select_step_q[14] SI in the third pass, after 1,847 s). Pin access is run
+# ahead, and the nets on such pins lose their wires and are routed again.
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+array unset blind
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![eco_signal_net $net] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {![llength [$iterm getPrefAccessPoints]]} {
+            set blind([$net getName]) $net
+        }
+    }
+}
+if {[array size blind] > 500} {
+    error "ECO route: [array size blind] routed nets have pins without access points"
+}
+foreach {name net} [array get blind] {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "ECO route: [array size blind] nets with pins without access points lose their wires: [lrange [array names blind] 0 9]"
+
+# --------------------------------------------------------------------------
 # Detailed routing
 # --------------------------------------------------------------------------
 

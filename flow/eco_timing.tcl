@@ -25,10 +25,11 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
     [$tech findLayer $layer] setResistance $ohms
 }
 
-# Extraction rewrites the database's wires, and the router then broke
-# the routes of nets that no edit had touched (run 24: over a million
-# markers in its first pass, against 751 on the revision's unextracted
-# database). A session that extracts writes no database for the router.
+# A session that extracts writes no database for the router. Run 24's
+# first ECO route read a database written after extraction and broke the
+# routes of nets that no edit had touched (over a million markers in its
+# first pass), and with the extraction in a session of its own the same
+# edits routed with 384 markers at 30% of that pass. Why was not found.
 proc eco_extract {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
