@@ -43,37 +43,37 @@ puts "ECO route: $open open nets"
 # Pins without access
 # --------------------------------------------------------------------------
 
-# The router stops with DRT-1231 on a routed pin that its pin access leaves
-# without an access point, here on nets that no edit touched (run 24:
-# select_step_q[14] SI in the third pass, after 1,847 s). Pin access is run
-# ahead, and the nets on such pins lose their wires and are routed again.
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-array unset blind
-foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
+# The router stops with DRT-1231 on a routed pin that it leaves without an
+# access point, on nets that no edit touched, after its second pass (run
+# 24, at 1,847 s), and pin access run ahead of it finds none of them. The
+# nets on the pins listed in eco_reroute.txt lose their wires and are
+# routed again.
+set reroute_file [file join [file dirname [info script]] eco_reroute.txt]
+set file [open $reroute_file]
+set rerouted 0
+foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![eco_signal_net $net] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {![llength [$iterm getPrefAccessPoints]]} {
-            set blind([$net getName]) $net
-        }
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "ECO route: no instance for pin $line"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO route: pin $line has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+        puts "ECO route: [$net getName] on $line loses its wire"
     }
 }
-if {[array size blind] > 500} {
-    error "ECO route: [array size blind] routed nets have pins without access points"
-}
-foreach {name net} [array get blind] {
-    odb::dbWire_destroy [$net getWire]
-}
-puts "ECO route: [array size blind] nets with pins without access points lose their wires: [lrange [array names blind] 0 9]"
+close $file
+puts "ECO route: $rerouted nets of eco_reroute.txt lose their wires"
 
 # --------------------------------------------------------------------------
 # Detailed routing
