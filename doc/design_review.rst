@@ -387,10 +387,43 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        and more from one ``BUFx12f``: 13 of its inputs were over the
        0.32 ns slew limit after routing, up to 0.53 ns (run 21).
      - medium
-     - The timing ECO on the routed database lifts the scan enable's case
-       for its slew repair. Its route left DRC markers, so it is off and
-       the misses stay open in ``signoff/pending``. The tree script itself
-       still builds the long upper levels; a build that repeats its upper
-       nets has not been made.
-     - run 21: the electrical check passed after the ECO of ``1cf984d``,
-       whose drc check failed.
+     - The tree step lifts the scan enable's case for one design repair
+       with a 15% margin (``flow/cts_post.tcl``), the global-route step's
+       design repair keeps a 10% margin (``flow/global_route_pre.tcl``),
+       and the timing ECO repairs slew with the case lifted on the routed
+       database (``flow/eco.tcl``).
+     - run 24: the tree step's repair left the tree's upper nets
+       unbuffered (0.565 ns at SS, cause not found); the timing ECO's
+       repair with the case lifted buffered them, and sign-off's electrical
+       check passed after it.
+   * - DR-34
+     - Port budgets refer to the register nearest the mean clock arrival,
+       which the flow fixes on the tree step's estimate and sign-off
+       chooses again on the extracted wires. Hold on a port input whose
+       capture register sits on a late leaf then loses the difference: on
+       run 21, ``scan_in[0]`` to ``u_front/u_l1_output/entry[209]`` SI read
+       +2.8 ps at FF with the flow's reference (295.4 ps) and -0.5 ps with
+       sign-off's (292.1 ps), after the flow's 10 ps hold margin at global
+       route.
+     - medium
+     - After the global-route step's timing repair, each input port with
+       a hold path under 20 ps at either corner of the step gets a delay
+       cell behind its buffer, in up to four rounds
+       (``flow/port_hold.tcl``).
+     - run 24: 243 delay cells on 243 ports in three rounds, every port
+       at 20.0 ps or more at global route, and every port path passed hold
+       at sign-off; five SRAM inputs, which the ECO then delayed, missed.
+   * - DR-35
+     - The revision's first route held every other net as special wiring
+       to route only the touched nets in a few GB. The router does not
+       judge new wires against special wiring as it does against routed
+       nets, and sign-off found 29 corner-spacing markers in the routing
+       check and 14 in the DRC deck on M2 and M3 that the router had not
+       reported (run 21's revision).
+     - high
+     - The revision is routed by one plain detailed route over the base's
+       wires (``eco/revision_route.tcl``), alone after the base's
+       sign-off: about 40 GB and three passes.
+     - a trial on run 21's revision (751, 331 and 0 markers, 3,333 s on
+       eight threads); run 24's timing ECO with the same route: 0 markers,
+       sign-off ``drc`` and ``routing`` pass.

@@ -170,9 +170,9 @@ its own grid, on the block's M9 straps at least that densely. The drop
 figure of the block holds only under that assumption, and the top level
 adds its own drop from the bumps to those points. The SRAM macros are
 taken at the power of their views, which assume an ungated clock. Under
-that assumption run 21 read a static drop of 1.66% of VDD (11.6 mV) and
-1.50% on VSS (10.5 mV) inside the block, at BASE0, and 100.8 mW at TT on
-the workload, 63.6 mW of it in the SRAM macros; the top level's budget
+that assumption runs 21 and 24 read a static drop of 1.66% of VDD (11.6 mV)
+and 1.50% on VSS (10.5 mV) inside the block, at BASE0, and 100.8 mW at TT
+on the workload, 63.6 mW of it in the SRAM macros; the top level's budget
 for its own drop is what remains of its supply tolerance after that share.
 Power and drop figures are given in the README with the run that made
 them.
@@ -193,7 +193,8 @@ synchronizers are bypassed. In functional operation ``test_mode`` and
 Views and estimates
 ===================
 
-``make views`` builds, for a revision's results folder, the routed
+``make handoff`` builds the views of both revisions, and ``make views``
+those of one results folder: the routed
 database, GDS, LEF abstract, Liberty timing models at the slow and fast
 corners, the gate netlist, SPEF at both corners, SDC for the ``func`` and
 ``shift`` modes and the pin-order file, and reads each back with the tool

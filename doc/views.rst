@@ -65,8 +65,9 @@ Each mode's constraints are read on the final layout with both corners and
 their parasitics loaded and written out again by ``write_sdc``. Every port
 budget then names the register whose clock pin is nearest the mean clock
 arrival at both corners as its ``-reference_pin``. The port drivers stay in,
-because they are part of the budgets. The coefficient outputs keep their
-355 ps budget, and the flow's repair target of 470 ps
+because they are part of the budgets. The base's coefficient outputs keep
+their 355 ps budget and the revision's take its 470 ps from
+``constraints/func_revision.sdc``. The flow's repair target
 (``COEFFICIENT_OUTPUT_DELAY``) never enters a hand-off file. Every exception
 in a written file carries its reason as a comment, and a mode whose
 constraints gain an exception without a reason in
@@ -83,18 +84,24 @@ includes on its last line::
 
 The parameters of the target are given in the following table.
 
-=================== ===================================================== =====================================
-Variable            Meaning                                               Default
-=================== ===================================================== =====================================
-``VIEWS_RESULTS``   results folder holding ``6_final.*``                  ``build/geoduck_res/results/asap7/geoduck_res/base``
-``VIEWS_OUT``       folder of the views                                   ``build/views/base``
-``VIEWS_PIN_ORDER`` pin order file of the same build                      ``pin_order.txt`` four levels above ``VIEWS_RESULTS``
-``VIEWS_THREADS``   threads of each OpenROAD or OpenSTA session           2
-=================== ===================================================== =====================================
+=========================== ==================================================== =====================================================
+Variable                    Meaning                                              Default
+=========================== ==================================================== =====================================================
+``VIEWS_RESULTS``           results folder holding ``6_final.*``                 ``build/geoduck_res/results/asap7/geoduck_res/base``
+``VIEWS_OUT``               folder of the views                                  ``build/views/base``
+``VIEWS_PIN_ORDER``         pin order file of the same build                     ``pin_order.txt`` four levels above ``VIEWS_RESULTS``
+``VIEWS_THREADS``           threads of each OpenROAD or OpenSTA session          2
+``VIEWS_FUNC_SDC``          SDC of the ``func`` mode                             ``constraints/func.sdc``
+``VIEWS_COEFFICIENT_DELAY`` coefficient output budget that the SDC check expects 355
+=========================== ==================================================== =====================================================
 
 A revision is built into a folder of its own, for example::
 
     make -j2 views VIEWS_RESULTS=<results folder> VIEWS_OUT=build/views/<revision>
+
+``make handoff`` builds the base's views into ``build/views/base`` and the
+I/O revision's into ``build/views/revision``, with the revision's pin order,
+``constraints/func_revision.sdc`` and 470 ps.
 
 The target needs the database, GDS and netlist of the results folder and
 never starts the flow. Each step writes a log under ``VIEWS_OUT/logs``, and a
@@ -125,7 +132,8 @@ SPEF                OpenSTA          read on the netlist without warning, every 
                                      net annotated, worst setup and hold slack reported
 SDC                 OpenSTA          read on the netlist without warning, netlist ports equal to
                                      the pin order, clocks ``clk`` and ``reg_clk``, every
-                                     coefficient output budget at 355 ps in the func mode
+                                     coefficient output budget at ``VIEWS_COEFFICIENT_DELAY`` in
+                                     the func mode
 =================== ================ ===============================================================
 
 Run 11

@@ -43,7 +43,12 @@ the sign-off deck in 171 of 855 windows). Its third row is the I/O
 revision built on its final database, timed by the revision's whole
 sign-off, with the DRC figure of the routing check. Run 23 is the ECO's edits on run 21's routed
 database, timed by the ECO's own report, whose routing was stopped after
-its first pass.
+its first pass. Run 24 is run 21's clone rebuilt from the tree step with
+the scan-enable repair and the port hold of the global-route step (first
+row, the flow's own figures), routed and timed by the whole sign-off
+(second row, DRC from the deck), and built again from the fill step with
+the timing ECO and its plain route (third row, timed by the whole
+sign-off).
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -73,4 +78,7 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 21  5f13cbe, 4 lanes      revision    +10.1      0            -1.5      0                  29      not read
 22  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  -       not read
 23  5f13cbe, 4 lanes      ECO edits   +10.1      0            +3.0      not read           -       not read
+24  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  -       not read
+24  5f13cbe, 4 lanes      routed      +6.0       0            -1.9      0                  2       14,333
+24  5f13cbe, 4 lanes      routed, ECO +5.2       0            +5.2      0                  0       14,339
 === ===================== =========== ========== ============ ========= ================== ======= =============
