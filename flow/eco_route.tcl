@@ -46,34 +46,41 @@ puts "ECO route: $open open nets"
 # The router stops with DRT-1231 on a routed pin that it leaves without an
 # access point, on nets that no edit touched, after its second pass (run
 # 24, at 1,847 s), and pin access run ahead of it finds none of them. The
-# nets on the pins listed in eco_reroute.txt lose their wires and are
+# nets on the pins listed in eco_reroute.txt, and on those that an earlier
+# attempt of this build stopped on (eco_step.tcl), lose their wires and are
 # routed again.
-set reroute_file [file join [file dirname [info script]] eco_reroute.txt]
-set file [open $reroute_file]
+set reroute_files [list [file join [file dirname [info script]] eco_reroute.txt]]
+if {[file exists $::env(RESULTS_DIR)/6_eco_reroute_found.txt]} {
+    lappend reroute_files $::env(RESULTS_DIR)/6_eco_reroute_found.txt
+}
 set rerouted 0
-foreach line [split [read $file] \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
-    }
-    set slash [string last / $line]
-    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "ECO route: no instance for pin $line"
-    }
-    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO route: pin $line has no net"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-        puts "ECO route: [$net getName] on $line loses its wire"
+foreach reroute_file $reroute_files {
+    set file [open $reroute_file]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set slash [string last / $line]
+        set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "ECO route: no instance for pin $line"
+        }
+        set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ECO route: pin $line has no net"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+            puts "ECO route: [$net getName] on $line loses its wire"
+        }
     }
 }
-close $file
-puts "ECO route: $rerouted nets of eco_reroute.txt lose their wires"
+puts "ECO route: $rerouted nets of the reroute lists lose their wires"
 
 # --------------------------------------------------------------------------
 # Detailed routing

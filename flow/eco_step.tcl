@@ -14,8 +14,35 @@ if {![info exists ::env(GEODUCK_ECO)] || $::env(GEODUCK_ECO) != 1} {
     puts "ECO stage off (GEODUCK_ECO = [expr {[info exists ::env(GEODUCK_ECO)] ? $::env(GEODUCK_ECO) : {unset}}])"
     return
 }
+
+# The router can stop with DRT-1231 on a pin of a net that no edit touched
+# (run 24). The route session then runs again with the nets of the pins it
+# names rerouted as well (6_eco_reroute_found.txt), at most three times.
+set found $::env(RESULTS_DIR)/6_eco_reroute_found.txt
+file delete -force $found
+
 foreach script {eco_extract.tcl eco.tcl eco_route.tcl eco_after.tcl} {
-    exec /usr/bin/time -f "ECO session $script: %e s, peak %M KB" \
-        openroad -exit -no_init -no_splash -threads $::env(GEODUCK_ECO_THREADS) \
-        [file join [file dirname [info script]] $script] >@ stdout 2>@ stderr
+    set log $::env(LOG_DIR)/6_eco_[file rootname $script].log
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            exec /usr/bin/time -f "ECO session $script: %e s, peak %M KB" \
+                openroad -exit -no_init -no_splash -threads $::env(GEODUCK_ECO_THREADS) \
+                [file join [file dirname [info script]] $script] |& tee $log >@ stdout
+        } message]
+        if {!$failed} {
+            break
+        }
+        set file [open $log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {$script ne "eco_route.tcl" || ![llength $pins] || $attempt == 3} {
+            error "ECO session $script failed: $message"
+        }
+        set file [open $found a]
+        foreach {match pin} $pins {
+            puts $file $pin
+            puts "ECO route: DRT-1231 on $pin, routed again in attempt [expr {$attempt + 1}]"
+        }
+        close $file
+    }
 }
