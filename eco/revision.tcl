@@ -281,6 +281,14 @@ foreach bterm [$block getBTerms] {
         3 [expr {[$box xMin] - [$die xMin]}]]
     set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
     set along [expr {$edge % 2 ? -$y : $x}]
+
+    # On the die's edge, as in the base's pin order
+    switch $edge {
+        0 {set y [expr {[$die yMax] / double($dbu)}]}
+        1 {set x [expr {[$die xMax] / double($dbu)}]}
+        2 {set y [expr {[$die yMin] / double($dbu)}]}
+        3 {set x [expr {[$die xMin] / double($dbu)}]}
+    }
     set name [$bterm getName]
     set note [expr {[info exists behind_cell($name)] ? $behind_cell($name) : ""}]
     lappend order [list $edge $along [format "%-6s %-3s %9.3f %9.3f  %-26s %s" \

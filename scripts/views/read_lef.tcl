@@ -57,8 +57,8 @@ foreach line [split [read $file] "\n"] {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
         continue
     }
-    if {[llength $line] != 5} {
-        stop "pin order line '$line' has not 5 fields"
+    if {[llength $line] ni {5 6}} {
+        stop "pin order line '$line' has not 5 or 6 fields"
     }
     lassign $line side layer x y name
     incr ports
