@@ -48,7 +48,9 @@ the scan-enable repair and the port hold of the global-route step (first
 row, the flow's own figures), routed and timed by the whole sign-off
 (second row, DRC from the deck), and built again from the fill step with
 the timing ECO and its plain route (third row, timed by the whole
-sign-off).
+sign-off). Its fourth row is the I/O revision built on that database and
+routed with one plain detailed route, timed by the revision's whole
+sign-off, with the DRC figure of the deck.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -81,4 +83,5 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 24  5f13cbe, 4 lanes      global rt.  +15.0      0            +10.0     0                  -       not read
 24  5f13cbe, 4 lanes      routed      +6.0       0            -1.9      0                  2       14,333
 24  5f13cbe, 4 lanes      routed, ECO +5.2       0            +5.2      0                  0       14,339
+24  5f13cbe, 4 lanes      revision    +5.9       0            +5.1      0                  0       14,355
 === ===================== =========== ========== ============ ========= ================== ======= =============
