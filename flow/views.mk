@@ -151,7 +151,10 @@ $(VIEWS_LOGS)/spef_%.pass: $(VIEWS_OUT)/geoduck_res_%.spef $(VIEWS_OUT)/geoduck_
 	    VIEWS_SDC=$(VIEWS_OUT)/geoduck_res_func.sdc VIEWS_SPEF=$< \
 	    $(VIEWS_STA) $(VIEWS_SCRIPTS)/read_parasitics.tcl)
 
-# Only the functional mode holds the coefficient outputs to their budget
+# Only the functional mode holds the coefficient outputs to their budget.
+# A budget given on make's command line reaches every recipe's
+# environment, so the other modes clear it.
+$(VIEWS_LOGS)/sdc_%.pass: VIEWS_MODE_CHECK = VIEWS_COEFFICIENT_DELAY=
 $(VIEWS_LOGS)/sdc_func.pass: VIEWS_MODE_CHECK = VIEWS_COEFFICIENT_DELAY=$(VIEWS_COEFFICIENT_DELAY)
 $(VIEWS_LOGS)/sdc_%.pass: $(VIEWS_OUT)/geoduck_res_%.sdc $(VIEWS_OUT)/geoduck_res.v $(VIEWS_OUT)/pin_order.txt \
                           $(VIEWS_SCRIPTS)/read_constraints.tcl

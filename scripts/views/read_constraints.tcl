@@ -67,7 +67,7 @@ if {$clocks ne {clk reg_clk}} {
 # In the functional mode the users get the sign-off budget of the
 # coefficient outputs, never the flow's repair target
 set coefficients 0
-if {[info exists ::env(VIEWS_COEFFICIENT_DELAY)]} {
+if {[info exists ::env(VIEWS_COEFFICIENT_DELAY)] && $::env(VIEWS_COEFFICIENT_DELAY) ne ""} {
     set budget $::env(VIEWS_COEFFICIENT_DELAY)
     set file [open $::env(VIEWS_SDC)]
     foreach line [split [read $file] "\n"] {
