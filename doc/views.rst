@@ -103,8 +103,10 @@ A revision is built into a folder of its own, for example::
 I/O revision's into ``build/views/revision``, with the revision's pin order,
 ``constraints/func_revision.sdc`` and 470 ps.
 
-The target needs the database, GDS and netlist of the results folder and
-never starts the flow. Each step writes a log under ``VIEWS_OUT/logs``, and a
+The target needs the database, GDS and netlist of the results folder. It
+never starts the base's flow, but the revision's database is a file target
+(``eco/revision.mk``), so the views of the revision's folder first rebuild
+the revision when one of its inputs has changed. Each step writes a log under ``VIEWS_OUT/logs``, and a
 view is left in place only when its step succeeds. With ``-j2`` and two
 threads a session, the two constraint sessions of about 3 GB each run
 together. The memory group of these runs peaked at 7.3 GB over all of
@@ -135,6 +137,40 @@ SDC                 OpenSTA          read on the netlist without warning, netlis
                                      coefficient output budget at ``VIEWS_COEFFICIENT_DELAY`` in
                                      the func mode
 =================== ================ ===============================================================
+
+Run 24
+======
+
+``make handoff`` was run on run 24's base after its timing ECO and on its
+I/O revision, on two threads a session beside a detailed route of another
+build. The revision's views were written again after two fixes of the
+read-backs (a sixth field in its pin order, and the coefficient budget
+reaching the shift mode), and every read-back then passed. The results are
+given in the following table.
+
+========================= =============================== ===============================
+View                      Base                            Revision
+========================= =============================== ===============================
+``geoduck_res.odb``       313,346 instances, 108,788      313,645 instances, 108,919
+                          nets, all routed                nets, all routed
+``geoduck_res.gds``       258 cells, 43 layers            261 cells, 43 layers
+``geoduck_res.lef``       775 pins at their positions     775 pins at their positions
+``geoduck_res_slow.lib``  clock to ``l1_valid`` 655.4 to  clock to ``l1_valid`` 655.2 to
+                          666.4 ps                        666.2 ps
+``geoduck_res_fast.lib``  clock to ``l1_valid`` 403.5 to  clock to ``l1_valid`` 403.3 to
+                          404.8 ps                        404.6 ps
+``geoduck_res_slow.spef`` setup 5.1 ps, hold 25.1 ps      setup 5.4 ps, hold 25.1 ps
+``geoduck_res_fast.spef`` setup 200.1 ps, hold 5.2 ps     setup 185.0 ps, hold 5.1 ps
+``geoduck_res_func.sdc``  197 coefficient budgets at      197 coefficient budgets at
+                          355 ps                          470 ps
+``geoduck_res_shift.sdc`` read without warning            read without warning
+``pin_order.txt``         775 ports                       775 ports, 131 on the east edge
+========================= =============================== ===============================
+
+The four fakeram cells are empty in both GDS files, because the kit has no
+layout for them. The revision's pin order of run 24 gives the pin shapes'
+centres, where later builds give the points on the die edge as the base
+does.
 
 Run 11
 ======
