@@ -56,9 +56,10 @@ Pins
 Pins are placed on the routing tracks, M5 on the north and south edges and
 M4 on the west and east edges, each 0.024 um wide and 0.24 um deep. The
 exact position of every pin is in the pin-order file that the flow writes
-and ``make views`` delivers (side, layer, x, y and port on each line). The
-groups of the base are given in the following table, with x or y as the
-range of pin centres in um from the die's lower left corner.
+and ``make views`` delivers (side, layer, x, y and port on each line, the
+point on the die edge). The groups of the base are given in the following
+table, from run 24's pin order, with x or y as the range of pin centres
+along the edge in um from the die's lower left corner.
 
 ======= ================================================== ====== ===================
 Edge    Ports                                              Pins   Range (um)
@@ -78,8 +79,11 @@ east    none in the base                                   0
 
 Within a bus, bit 0 comes first, from west to east or from south to north.
 In the revision the 131 ``temporal_out_*`` pins leave the north edge and
-take the north end of the east edge, in the order of the revision's
-pin-order file. Every other pin keeps its place.
+take the north end of the east edge, on M4 from y 137.8 down to 100.3 um
+at a pitch of 0.288 um (run 24's revision). Their order there follows the
+places of the registers behind them, not the bit order, so that no
+register or clock leaf moves, and the revision's pin-order file gives each
+pin with the register behind it. Every other pin keeps its place.
 
 Clocks and resets
 =================
