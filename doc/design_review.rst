@@ -367,8 +367,9 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        470 ps of output delay in ``make check-revision``. It fails on a
        copy of the SDC at 355 ps.
      - run 19, on the edited database and the 355 ps copy. Tried again
-       with sign-off 1.6d on run 21's database: the sdc check passed with
-       the SDC at 355 ps as at 470 ps, so the fault stands.
+       with sign-off 1.6d on run 21's database and on run 24's: the sdc
+       check passed with the SDC at 355 ps as at 470 ps, so the fault
+       stands. The port budget check passed on run 24's revision.
    * - DR-32
      - The clock-gate step hung the L-2 output's engine gate (1,531
        registers) 88 um from a level-2 buffer of the top part, and its
