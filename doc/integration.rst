@@ -102,8 +102,10 @@ Clock       Period     Use
 ``clk`` must arrive at the pin with the source latency and uncertainty of
 the block's constraints (27 ps of setup and 8 ps of hold uncertainty) and a
 transition no slower than a BUFx4 driver gives at the pin. The clock tree
-inside the block is frozen with the base, and its insertion delay at each
-corner is given with the run figures in the README.
+inside the block is frozen with the base. Its mean arrival at the port
+registers, the reference of the port budgets, is 473 ps at SS, 370 ps at
+TT and 311 ps at FF in both revisions, and ``reg_clk`` arrives at 80, 59
+and 48 ps (sign-off of run 25).
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Their
 minimum low times are given in the following table (interface
@@ -173,13 +175,22 @@ of that rail (33 points a rail). The top level must land its bump array, or
 its own grid, on the block's M9 straps at least that densely. The drop
 figure of the block holds only under that assumption, and the top level
 adds its own drop from the bumps to those points. The SRAM macros are
-taken at the power of their views, which assume an ungated clock. Under
-that assumption runs 21 and 24 read a static drop of 1.66% of VDD (11.6 mV)
-and 1.50% on VSS (10.5 mV) inside the block, at BASE0, and 100.8 mW at TT
-on the workload, 63.6 mW of it in the SRAM macros; the top level's budget
-for its own drop is what remains of its supply tolerance after that share.
-Power and drop figures are given in the README with the run that made
-them.
+taken at the power of their views, which assume an ungated clock. The
+figures are given in the following table (sign-off of run 25, equal to
+run 24's).
+
+=============================== =================== ===================
+Figure                          Base                Revision
+=============================== =================== ===================
+Static drop, VDD                1.66% (11.6 mV)     1.43% (10.0 mV)
+Static drop, VSS                1.50% (10.5 mV)     1.36% (9.6 mV)
+Power at TT on the workload     100.8 mW            100.9 mW
+SRAM macros' share of it        63.6 mW             63.6 mW
+=============================== =================== ===================
+
+The block's share of the drop is the larger of its two revisions, 1.66%
+of VDD. The top level's budget for its own drop is what remains of its
+supply tolerance after that share.
 
 Test
 ====

@@ -50,7 +50,9 @@ row, the flow's own figures), routed and timed by the whole sign-off
 the timing ECO and its plain route (third row, timed by the whole
 sign-off). Its fourth row is the I/O revision built on that database and
 routed with one plain detailed route, timed by the revision's whole
-sign-off, with the DRC figure of the deck.
+sign-off, with the DRC figure of the deck. Run 25 is ``make signoff`` of a
+clean clone, whose base (first row) and revision (second row) equal run
+24's final databases byte for byte, timed by their whole sign-offs.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -84,4 +86,6 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 24  5f13cbe, 4 lanes      routed      +6.0       0            -1.9      0                  2       14,333
 24  5f13cbe, 4 lanes      routed, ECO +5.2       0            +5.2      0                  0       14,339
 24  5f13cbe, 4 lanes      revision    +5.9       0            +5.1      0                  0       14,355
+25  5f13cbe, 4 lanes      routed, ECO +5.2       0            +5.2      0                  0       14,339
+25  5f13cbe, 4 lanes      revision    +5.9       0            +5.1      0                  0       14,355
 === ===================== =========== ========== ============ ========= ================== ======= =============
