@@ -3,7 +3,9 @@
 # Implementation flow of the residual engine block
 # ==========================================================================
 
-NUM_CORES ?= 8
+# Runs repeat exactly only at one thread count: release builds use twelve,
+# and their detailed route peaks at about 42 GB
+NUM_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 
 DESIGN    := geoduck_res
@@ -61,7 +63,7 @@ SIGNOFF_CONFIG := signoff/geoduck_res.toml
 OPENROAD       := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: ci check-model check-xcheck check-function check-global check-scan check-placed check-routed
-.PHONY: signoff picture help
+.PHONY: signoff check-route picture help
 
 check-model:
 	python3 model/test_model.py
@@ -126,9 +128,23 @@ check-routed: final
 # Whole sign-off from a clean checkout, hours long, outside CI
 # The revision is built on the base's final database after the base's own
 # sign-off, so that a failure of the revision leaves the base judged
+# The routed database before the timing ECO, streamed on its own, must
+# pass the routing and drc items as it stands
+PRE_ECO := $(BUILD)/pre_eco
+
+check-route: final
+	@mkdir -p $(PRE_ECO)
+	CHECK_DB=$(RESULTS)/5_route.odb CHECK_DEF=$(PRE_ECO)/6_final.def \
+	    $(OPENROAD) scripts/write_def.tcl
+	$(ORFS) RESULTS_DIR=$(PRE_ECO) LOG_DIR=$(PRE_ECO) \
+	    GDS_MERGED_FILE=$(PRE_ECO)/5_route.gds do-gds-merged
+	signoff run $(SIGNOFF_CONFIG) -D odb=$(RESULTS)/5_route.odb -D gds=$(PRE_ECO)/5_route.gds \
+	    --only routing,drc -j $(NUM_CORES) --out build/signoff/pre_eco
+
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full --record || status=1; \
+	$(MAKE) --no-print-directory check-route || status=1; \
 	$(MAKE) --no-print-directory check-placed || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory signoff-revision || status=1; \
@@ -157,6 +173,7 @@ help:
 	@echo "check-scan                                           scan shift simulation of the globally placed netlist"
 	@echo "check-placed                                         signoff --early and own checks on the detailed-placed database"
 	@echo "check-routed                                         own scripts on the final database"
+	@echo "check-route                                          signoff routing and drc on the routed database before the timing ECO"
 	@echo "signoff                                              whole sign-off and own scripts, rebuilds to GDS"
 	@echo "revision signoff-revision check-revision             I/O revision on the final base, its sign-off and own scripts"
 	@echo "views                                                hand-off views of one revision (VIEWS_* variables), each read back"

@@ -72,3 +72,56 @@ proc remove_unloaded_buffers {block} {
     }
     return $removed
 }
+
+# Buffers of the scan-enable tree, found from the port through buffers
+proc scan_enable_cells {block} {
+    set cells {}
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend cells $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+# Worst slew on the scan-enable tree's input pins with the case lifted;
+# returns {worst_ps pin over_count}
+proc scan_enable_slew {block limit} {
+    unset_case_analysis [get_ports scan_en]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    foreach inst [scan_enable_cells $block] {
+        lappend nets [[$inst findITerm Y] getNet]
+    }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin  [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                error "scan-enable pin $name not found in the timing graph"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $name
+            }
+            if {$slew > $limit} {
+                incr over
+            }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    return [list $worst $worst_pin $over]
+}

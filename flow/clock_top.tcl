@@ -218,12 +218,12 @@ puts "CLOCK $moved sinks moved to the taps"
 # Routing rule and tree builder roots
 # --------------------------------------------------------------------------
 
-# Double spacing on the nets above the taps, and double width on M6 and M7,
-# which carry the long runs. M2 to M7 are RECTONLY in this kit, and with
-# double width down to M2 run 18's detailed route ended on 18 to 26 Rect
-# Only markers on M4 and M5 of these nets, where they come down to the
-# buffers.
-create_ndr -name clock_top -width {M6:M7 *2} -spacing {M2:M7 *2}
+# Double spacing on the nets above the taps, at the default width. The
+# router runs them on M4 and M5 (run 25: 4,003 of 4,135 um, 16 um on M6
+# and M7). On M6 and M7 the deck allows no even multiple of the 32 nm
+# width (M6.W.3, M7.W.3) and the technology's width table gives 160 nm as
+# the next width, so a wider rule buys nothing there.
+create_ndr -name clock_top -spacing {M2:M7 *2}
 foreach net [$top_block getNets] {
     if {[string match clock_*_net [$net getName]] && ![string match clock_tap_* [$net getName]]} {
         assign_ndr -ndr clock_top -net [$net getName]

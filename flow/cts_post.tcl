@@ -123,14 +123,15 @@ set ::clock_tree_built 1
 read_sdc $::env(GEODUCK_SDC)
 estimate_parasitics -placement
 
-# Design repair of the scan-enable tree. Both modes hold scan_en constant,
-# so the flow's design repair leaves the tree's nets alone, and its upper
-# levels drive buffers 100 um and more apart (run 21: 0.530 ns at
-# scan_en_tree_2_1/A at SS against 0.32, 13 tree inputs over). The case is
-# lifted for this one repair, which buffers those nets. Every other net is
-# repaired with the same margin, which leaves room for the routed wires:
-# on run 21, 11 line-buffer and L-2 pins that the flow had met read up to
-# 19 ps (6%) over at SS once extracted.
+# Scan-enable tree before repair, at the Liberty limit of 320 ps
+lassign [scan_enable_slew $block 320] worst pin over
+puts [format "SCAN_EN before repair: worst slew %.1f ps at %s, %d pins over 320 ps" $worst $pin $over]
+
+# Design repair with the scan enable's case lifted, so that the tree's
+# nets are judged too (both modes hold scan_en constant). Every net is
+# repaired with a margin that leaves room for the routed wires: on run 21,
+# 11 line-buffer and L-2 pins that the flow had met read up to 19 ps (6%)
+# over at SS once extracted.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 set_case_analysis 0 [get_ports scan_en]
@@ -140,3 +141,16 @@ repair_timing_helper
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 detailed_placement
 check_placement -verbose
+
+# Scan-enable tree after repair and legalization
+estimate_parasitics -placement
+set added 0
+set cells [scan_enable_cells $block]
+foreach inst $cells {
+    if {![string match scan_en_tree_* [$inst getName]]} {
+        incr added
+    }
+}
+lassign [scan_enable_slew $block 320] worst pin over
+puts [format "SCAN_EN after repair: %d cells, %d added by repair, worst slew %.1f ps at %s, %d pins over 320 ps" \
+    [llength $cells] $added $worst $pin $over]

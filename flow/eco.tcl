@@ -121,16 +121,23 @@ puts "ECO $added_ports port buffers"
 # Slew and capacitance
 # --------------------------------------------------------------------------
 
-# Both modes hold scan_en constant, so design repair leaves the scan-enable
-# tree of flow/scan_enable_tree.tcl alone, and its upper levels drive
-# buffers 100 um and more away (run 21: 0.53 ns at scan_en_tree_2_1/A,
-# against 0.32 ns at SS). Its case is lifted for this repair only. Other
-# nets that the extracted wires take over the limit are repaired too. The
-# margin, in percent, leaves room for the routed wires of the new cells.
+# Nets that the extracted wires take over the limit. The scan enable's
+# case is lifted, so that its tree is judged too, although it meets the
+# limit by construction (flow/scan_enable_tree.tcl). The margin, in
+# percent, leaves room for the routed wires of the new cells.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(GEODUCK_ECO_SLEW_MARGIN) \
     -cap_margin $::env(GEODUCK_ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] clock_procs.tcl]
+set eco_enable_cells 0
+foreach inst [scan_enable_cells $block] {
+    if {![info exists eco_before([$inst getName])]} {
+        incr eco_enable_cells
+    }
+}
+puts "ECO $eco_enable_cells cells added on the scan-enable tree"
 
 # The repairs of the flow's timing are not run here: they would time every
 # net from its placement, which on run 21 read 16 ps better than the
@@ -181,43 +188,6 @@ puts "ECO [llength $changed] cells changed: $new new, $moved moved"
 # Nets on the pins of changed cells lose their wires
 array unset touched
 
-# The router draws a few clock wires of the top part at the rule's double
-# width on M6 and M7 (run 24: one M6 piece of clock_level_3_6_net, 64 nm,
-# where the deck wants no even multiple of the 32 nm width, M6.W.3). Such a
-# net loses its double width and its wires, and is routed again at the
-# default width, with the rule's spacing gone too.
-set eco_path  [odb::dbWirePath]
-set eco_piece [odb::dbWirePathShape]
-set eco_walk  [odb::dbWirePathItr]
-set eco_wide  0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set even 0
-    $eco_walk begin [$net getWire]
-    while {[$eco_walk getNextPath $eco_path]} {
-        while {[$eco_walk getNextShape $eco_piece]} {
-            set shape [$eco_piece cget -shape]
-            if {[$shape isVia]} {
-                continue
-            }
-            set layer [$shape getTechLayer]
-            set width [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-            if {[$layer getName] in {M6 M7} && $width > [$layer getWidth]
-                && $width % (2 * [$layer getWidth]) == 0} {
-                set even 1
-            }
-        }
-    }
-    if {$even} {
-        puts "ECO [$net getName] loses its double width"
-        $net setNonDefaultRule NULL
-        set touched([$net getName]) $net
-        incr eco_wide
-    }
-}
-puts "ECO $eco_wide clock nets with even-width wires"
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
