@@ -314,8 +314,11 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        um), each driven or received by a BUFx4f beside it, with the
        base's port buffer driving the wire of up to about 80 um.
      - run 16 (estimate): temporal outputs 138.7 ps at SS against 400 ps,
-       frozen clock_tree and logic unchanged; the revision's routed
-       sign-off, not made yet.
+       frozen clock_tree and logic unchanged. Run 24's revision: the edit
+       session's estimate gave the temporal outputs 122.2 ps of setup
+       slack at SS, and the routed sign-off passed (29 passed, ``frozen``
+       included, worst setup +5.9 ps at SS). Run 25's revision is
+       byte-identical and gave the same figures.
    * - DR-27
      - With the pins on the east edge, ``temporal_out_tready`` reaches the
        write-back port's skid and output register enables through a pin
@@ -325,7 +328,10 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - The revision repairs setup after the pin buffers with the clock
        tree under dont_touch (one buffer removed, 29 cells to SLVT, one
        sized up), which gives 55.7 ps.
-     - run 16 (estimate); the revision's routed sign-off, not made yet.
+     - run 16 (estimate). Run 24's revision: 36.1 ps at SS in the edit
+       session's estimate, and the routed sign-off passed with every path
+       at +5.9 ps or more at SS (29 passed). Run 25's revision is
+       byte-identical and gave the same figures.
    * - DR-28
      - The dead-zone quantizer and the dequantizer had an ``enable`` input
        that all twelve instances tied high, since their clocks are gated

@@ -249,9 +249,39 @@ output, so every stage of a chain inverts. The reg_clk flops form chain 15.
 The functional constraints hold ``scan_en`` at 0, so design repair leaves
 the net alone. It is given its own buffer tree after the clock tree: the
 13,100 SE pins are split by location into groups of at most 40 under a
-BUFx4f each, these buffers into groups of 16 under a BUFx12f, and so on,
-with one BUFx12f beside the port, so that the shift mode meets its slew
-and the router sees no net of 13,000 pins.
+BUFx4f each, these buffers into groups of 16 under a BUFx12f, and those
+into groups of 4 under a BUFx12f, up to one BUFx12f beside the port. Above
+the leaf buffers, a branch longer than 120 um is fed through BUFx12f
+repeaters at equal steps on the straight line to its load, moved out of
+any macro. The tree thus meets the 320 ps slew limit of the kit's cells
+by construction, and the router sees no net of 13,000 pins.
+
+The repeater spacing follows from the slew at SS. A BUFx12f gives about
+1.28 ps of output slew per fF there (its Liberty table from 92 to 184 fF).
+A driver of four branches of length L on M4 (20.3 ohm and 0.189 fF a
+micron, the platform's layer values), each ending on a 2.2 fF input, sees
+4 (0.189 L + 2.2) fF, and each branch adds a wire slew of about
+2.2 r L (c L / 2 + 2.2). The following table combines the two as a root sum
+of squares.
+
+========== ============ ============= ============ ==========
+Branch um  Load fF      Driver ps     Wire ps      Slew ps
+========== ============ ============= ============ ==========
+80         69           89            35           95
+120        100          127           73           147
+160        130          166           124          207
+200        160          205           189          278
+========== ============ ============= ============ ==========
+
+At 120 um the estimate is under half the limit, which leaves room for
+detours of the routed wires and for the legalizer's moves. Up to run 25
+the tree had groups of 16 up to the port and no repeaters, and its two
+upper nets, with 16 loads over half the core each, read up to 0.565 ns
+at SS once routed (design review DR-33). On run 25's tree-step database
+the placement estimate read up to 1.22 ns at ``scan_en_tree_2_1/A``, with
+14 tree inputs over the limit after the step's design repair with the case
+lifted. Why that repair left them is not known, and the timing ECO added
+four buffers on the routed database.
 
 Clock tree
 ==========
@@ -295,7 +325,12 @@ macros and the north macros (88.3 to 89.9 um), one row to a level so that
 buffers at one x never overlap. The M6 gap between strap pairs beside the
 band (84.2 to 88.9 um) is found by query of the grid and is meant for the
 east-west runs. The nets above the taps carry a non-default rule of double
-width and double spacing on M2 to M7. They are not pre-routed, because the
+spacing on M2 to M7, at the default width. The router runs them on M4 and
+M5 (run 25: 4,003 of their 4,135 um, and 16 um on M6 and M7), where a
+wider wire would only lower the resistance of a segment that the buffers
+dominate, and on M6 and M7 the deck allows no even multiple of the 32 nm
+width while the technology's width table gives 160 nm as the next one
+(design review DR-38). They are not pre-routed, because the
 detailed router moves clock trunks whatever their wire type. Apart from
 the clock gates hung on some of them, each has two or three pins in one
 band of rows, so its route is symmetric without help.
