@@ -129,8 +129,10 @@ check-routed: final
 # The revision is built on the base's final database after the base's own
 # sign-off, so that a failure of the revision leaves the base judged
 # The routed database before the timing ECO, streamed on its own, must
-# pass the routing and drc items as it stands
-PRE_ECO := $(BUILD)/pre_eco
+# pass the routing and drc items as it stands. Its DEF stands beside the
+# base's results, since the KLayout technology file gives LEF paths from
+# the DEF's folder.
+PRE_ECO := $(BUILD)/results/asap7/$(DESIGN)/pre_eco
 
 check-route: final
 	@mkdir -p $(PRE_ECO)
