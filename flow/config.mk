@@ -145,7 +145,7 @@ STAMP_cts                      = $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tc
                                  $(FLOW_DIR)/scan_enable_tree.tcl
 STAMP_route                    = $(FLOW_DIR)/global_route_pre.tcl $(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/port_hold.tcl
 STAMP_eco                      = $(FLOW_DIR)/eco_step.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_hold.tcl $(FLOW_DIR)/endpoint_hold.tcl $(FLOW_DIR)/eco_route.tcl \
-                                 $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_after.tcl $(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/eco_reroute.txt \
+                                 $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_after.tcl $(FLOW_DIR)/route_pre.tcl \
                                  $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/global_connect.tcl $(FLOW_DIR)/clock_procs.tcl
 
 ifneq ($(WORK_HOME),)

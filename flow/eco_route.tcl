@@ -40,27 +40,175 @@ if {[llength $without_guides]} {
 puts "ECO route: $open open nets"
 
 # --------------------------------------------------------------------------
-# Pins without access
+# Wire ends on worker boundaries
 # --------------------------------------------------------------------------
 
-# The router stops with DRT-1231 on a routed pin that it leaves without an
-# access point, on nets that no edit touched, after its second pass (run
-# 24, at 1,847 s), and pin access run ahead of it finds none of them. The
-# nets on the pins listed in eco_reroute.txt, and on those that an earlier
-# attempt of this build stopped on (eco_step.tcl), lose their wires and are
-# routed again.
-set reroute_files [list [file join [file dirname [info script]] eco_reroute.txt]]
-if {[file exists $::env(RESULTS_DIR)/6_eco_reroute_found.txt]} {
-    lappend reroute_files $::env(RESULTS_DIR)/6_eco_reroute_found.txt
+# The router works in boxes cut on gcell lines, and a box that takes up a
+# routed net finds the net's pins from the wire ends inside it. A wire end
+# on a gcell line, over a pin of its own net whose access point lies across
+# that line, leaves the box on the end's side with no access point for the
+# pin. Both pins of run 24's stop (DRT-1231 in the second pass, on nets
+# that no edit had touched) had such an end, on lines of that pass. Nets
+# with one lose their wires and are routed again with the open nets. The
+# database holds the preferred access points of the last pin access, and
+# none for macro pins, which are not judged. GEODUCK_ECO_BOUNDARY_CHECK = 0
+# leaves them routed, for trials.
+set grid [$block getGCellGrid]
+array unset gcell_line
+foreach x [$grid getGridX] {
+    set gcell_line(x,$x) 1
 }
+foreach y [$grid getGridY] {
+    set gcell_line(y,$y) 1
+}
+
+# Pin shapes and access points in block coordinates
+proc eco_place {inst x y} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] left bottom
+    switch [$inst getOrient] {
+        R0      { list [expr {$left + $x}] [expr {$bottom + $y}] }
+        MX      { list [expr {$left + $x}] [expr {$bottom + [$master getHeight] - $y}] }
+        MY      { list [expr {$left + [$master getWidth] - $x}] [expr {$bottom + $y}] }
+        R180    { list [expr {$left + [$master getWidth] - $x}] [expr {$bottom + [$master getHeight] - $y}] }
+        default { error "ECO route: [$inst getName] has orientation [$inst getOrient]" }
+    }
+}
+
+proc eco_pin_shapes {iterm layer} {
+    set inst [$iterm getInst]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $layer} {
+                continue
+            }
+            lassign [eco_place $inst [$box xMin] [$box yMin]] x0 y0
+            lassign [eco_place $inst [$box xMax] [$box yMax]] x1 y1
+            lappend shapes [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                                 [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        }
+    }
+    return $shapes
+}
+
+# Ends of every segment and via: layer, point, and the direction of the
+# segment from the end (0 0 for a via)
+set eco_decoder [odb::dbWireDecoder]
+proc eco_wire_ends {wire} {
+    set decoder $::eco_decoder
+    $decoder begin $wire
+    set ends {}
+    set layer NULL
+    set last {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set last {}
+        } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {[llength $last] && $last ne [list $x $y]} {
+                lassign $last x0 y0
+                set dx [expr {$x > $x0 ? 1 : ($x < $x0 ? -1 : 0)}]
+                set dy [expr {$y > $y0 ? 1 : ($y < $y0 ? -1 : 0)}]
+                lappend ends [list $layer $x0 $y0 $dx $dy] [list $layer $x $y [expr {-$dx}] [expr {-$dy}]]
+            }
+            set last [list $x $y]
+        } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [$via getBottomLayer]
+            set top [$via getTopLayer]
+            lassign $last x y
+            lappend ends [list $bottom $x $y 0 0] [list $top $x $y 0 0]
+            set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        }
+    }
+    return $ends
+}
+
+# An access point serves the end when it lies on the line or on the end's
+# side of it. A via or a segment along the line needs one on the line.
+proc eco_served {iterm axis place side} {
+    lassign [[$iterm getInst] getLocation] left bottom
+    foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] x y
+        set at [expr {$axis eq "x" ? $left + $x : $bottom + $y}]
+        if {($side >= 0 && $at >= $place && ($side > 0 || $at == $place))
+            || ($side < 0 && $at <= $place)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set blind {}
+set checked 0
+if {![info exists ::env(GEODUCK_ECO_BOUNDARY_CHECK)] || $::env(GEODUCK_ECO_BOUNDARY_CHECK)} {
+    foreach net [$block getNets] {
+        if {![eco_signal_net $net] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        incr checked
+        set pin ""
+        foreach end [eco_wire_ends [$net getWire]] {
+            lassign $end layer x y dx dy
+            set half [expr {[$layer getMinWidth] / 2}]
+            foreach {axis place side} [list x $x $dx y $y $dy] {
+                if {![info exists gcell_line($axis,$place)]} {
+                    continue
+                }
+                foreach iterm [$net getITerms] {
+                    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+                        continue
+                    }
+                    foreach shape [eco_pin_shapes $iterm $layer] {
+                        lassign $shape x0 y0 x1 y1
+                        if {$x < $x0 - $half || $x > $x1 + $half || $y < $y0 - $half || $y > $y1 + $half} {
+                            continue
+                        }
+                        if {[eco_served $iterm $axis $place $side]} {
+                            continue
+                        }
+                        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                        set access [expr {[llength [$iterm getPrefAccessPoints]]
+                                          ? "its access point lies across it" : "no access point stored"}]
+                        puts [format "ECO route: %s ends on the gcell line %s = %.3f over %s, %s" \
+                                  [$net getName] $axis [expr {double($place) / $dbu}] $pin $access]
+                    }
+                }
+            }
+        }
+        if {$pin ne ""} {
+            lappend blind $net
+        }
+    }
+    foreach net $blind {
+        if {![llength [$net getGuides]]} {
+            error "ECO route: [$net getName] has no guides to be routed again"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO route: $checked routed nets checked, [llength $blind] with wire ends on worker boundaries lose their wires"
+} else {
+    puts "ECO route: wire ends on worker boundaries not checked (GEODUCK_ECO_BOUNDARY_CHECK = 0)"
+}
+
+# --------------------------------------------------------------------------
+# Pins of an earlier attempt
+# --------------------------------------------------------------------------
+
+# Nets on the pins that an earlier attempt of this build stopped on with
+# DRT-1231 (eco_step.tcl) lose their wires as well
 set rerouted 0
-foreach reroute_file $reroute_files {
-    set file [open $reroute_file]
+set found_file $::env(RESULTS_DIR)/6_eco_reroute_found.txt
+if {[file exists $found_file]} {
+    set file [open $found_file]
     set lines [split [read $file] \n]
     close $file
     foreach line $lines {
         set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} {
+        if {$line eq ""} {
             continue
         }
         set slash [string last / $line]
@@ -80,7 +228,7 @@ foreach reroute_file $reroute_files {
         }
     }
 }
-puts "ECO route: $rerouted nets of the reroute lists lose their wires"
+puts "ECO route: $rerouted nets on pins of earlier attempts lose their wires"
 
 # --------------------------------------------------------------------------
 # Detailed routing
@@ -100,6 +248,12 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+puts "ECO route: detailed_route arguments: $route_args"
+if {[info exists ::env(GEODUCK_ECO_ROUTE_DRY_RUN)] && $::env(GEODUCK_ECO_ROUTE_DRY_RUN)} {
+    puts "ECO route: dry run, stopped before detailed routing"
+    exit 1
+}
 
 set report $eco_reports/6_eco_route_drc.rpt
 set start [clock seconds]

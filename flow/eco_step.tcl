@@ -15,13 +15,23 @@ if {![info exists ::env(GEODUCK_ECO)] || $::env(GEODUCK_ECO) != 1} {
     return
 }
 
-# The router can stop with DRT-1231 on a pin of a net that no edit touched
-# (run 24). The route session then runs again with the nets of the pins it
-# names rerouted as well (6_eco_reroute_found.txt), at most three times.
+# The router can stop with DRT-1231 on a routed pin left without an access
+# point (run 24, two pins of untouched nets), though eco_route.tcl reroutes
+# the nets whose wires set that up. The route session then runs again with
+# the nets of the pins it names rerouted as well (6_eco_reroute_found.txt),
+# at most three times. The log of a failed attempt is kept with the
+# attempt's number.
 set found $::env(RESULTS_DIR)/6_eco_reroute_found.txt
 file delete -force $found
 
-foreach script {eco_extract.tcl eco.tcl eco_route.tcl eco_after.tcl} {
+# GEODUCK_ECO_SESSIONS names a part of the sessions, for trials on a copy
+# of their input databases
+set sessions {eco_extract.tcl eco.tcl eco_route.tcl eco_after.tcl}
+if {[info exists ::env(GEODUCK_ECO_SESSIONS)]} {
+    set sessions $::env(GEODUCK_ECO_SESSIONS)
+}
+
+foreach script $sessions {
     set log $::env(LOG_DIR)/6_eco_[file rootname $script].log
     for {set attempt 1} {1} {incr attempt} {
         set failed [catch {
@@ -38,6 +48,7 @@ foreach script {eco_extract.tcl eco.tcl eco_route.tcl eco_after.tcl} {
         if {$script ne "eco_route.tcl" || ![llength $pins] || $attempt == 3} {
             error "ECO session $script failed: $message"
         }
+        file rename -force $log [file rootname $log]_attempt$attempt.log
         set file [open $found a]
         foreach {match pin} $pins {
             puts $file $pin
