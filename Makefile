@@ -73,9 +73,15 @@ check-model:
 check-xcheck:
 	bash tests/xcheck/run.sh
 
+# The proofs of the surviving mutants run whatever sign-off gives, and each
+# harness is also seen to refute a fault that changes an output
 check-function:
+	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	    -j $(NUM_CORES) --out build/signoff/function
+	    -j $(NUM_CORES) --out build/signoff/function || status=1; \
+	sh tests/formal/run.sh || status=1; \
+	sh tests/formal/run.sh --expect-fail || status=1; \
+	exit $$status
 
 # The chains are stitched in the global placement hook, so the constraints
 # and the scan targets are judged from that database on
@@ -170,7 +176,7 @@ help:
 	@echo "synth floorplan global_place place cts route final   flow stages, a database each under build/"
 	@echo "ci                                                   the test command: model, xcheck, function, global placement and scan checks"
 	@echo "check-model check-xcheck                             model self-test and case check, four-state check"
-	@echo "check-function                                       signoff on lock, design, bench, coverage, mutants"
+	@echo "check-function                                       signoff on lock, design, bench, coverage, mutants, and the mutant proofs"
 	@echo "check-global                                         signoff --early and the floorplan and scan targets on the globally placed database"
 	@echo "check-scan                                           scan shift simulation of the globally placed netlist"
 	@echo "check-placed                                         signoff --early and own checks on the detailed-placed database"
