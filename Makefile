@@ -109,7 +109,7 @@ check-placed: place
 # The model writes the cases that the bench reads, so it runs first. The
 # function checks then run beside the flow, whose own make takes one job.
 ci: check-model check-xcheck
-	$(MAKE) --no-print-directory -j 2 --output-sync=target \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target NUM_CORES=7 \
 	    check-function check-global check-scan
 
 # Own scripts on the final database, each run whatever the others give
