@@ -31,6 +31,7 @@ synth:
 floorplan: synth
 	$(ORFS) floorplan
 	ln -sf $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
+	$(MAKE) --no-print-directory check-power-sources
 
 global_place: floorplan
 	$(ORFS) 3_3_place_gp
@@ -159,6 +160,57 @@ signoff: final
 	exit $$status
 
 # --------------------------------------------------------------------------
+# Bump landings
+# --------------------------------------------------------------------------
+
+# Both sign-off configurations include the committed landings. The floorplan
+# stage generates them again from its database and fails while the two
+# differ, so that a change of the grid or outline cannot leave sign-off
+# feeding the rails at points drawn for another floorplan.
+POWER_SOURCES       := signoff/power_sources.toml
+POWER_SOURCES_BUILT := $(BUILD)/power_sources.toml
+POWER_SOURCES_STALE := tests/cases/power_sources/stale_revision.toml
+
+.PHONY: check-power-sources check-power-sources-stale power-sources-update
+
+$(POWER_SOURCES_BUILT): $(RESULTS)/2_floorplan.odb scripts/power_sources.tcl
+	CHECK_DB=$< POWER_SOURCES_OUT=$@ $(OPENROAD) scripts/power_sources.tcl
+
+# Committed list $(1) against list $(2), generated from database $(3)
+compare_power_sources = \
+	diff -u $(1) $(2); landing_status=$$?; \
+	if [ $$landing_status -eq 0 ]; then \
+	    echo "POWER SOURCES PASS $(1) equals the landings of $(3)"; \
+	elif [ $$landing_status -eq 1 ]; then \
+	    echo "POWER SOURCES FAIL $(1) differs from the landings of $(3)"; \
+	else \
+	    echo "POWER SOURCES FAIL $(1) and $(2) cannot be compared"; \
+	fi; \
+	[ $$landing_status -eq 0 ]
+
+check-power-sources: $(POWER_SOURCES_BUILT)
+	@$(call compare_power_sources,$(POWER_SOURCES),$<,$(RESULTS)/2_floorplan.odb) || \
+	    { echo "make power-sources-update writes the floorplan's landings to $(POWER_SOURCES)"; exit 1; }
+
+power-sources-update: $(POWER_SOURCES_BUILT)
+	cp $< $(POWER_SOURCES)
+
+# The revision's landings of release 1.0, drawn for another outline, put
+# under the committed header must fail the floorplan stage's comparison
+check-power-sources-stale: $(POWER_SOURCES_BUILT) $(POWER_SOURCES_STALE)
+	@{ sed '/^\[power\]$$/q' $(POWER_SOURCES); sed '1,/^\[power\]$$/d' $(POWER_SOURCES_STALE); } \
+	    > $(BUILD)/power_sources_stale.toml
+	@$(MAKE) --no-print-directory check-power-sources POWER_SOURCES=$(BUILD)/power_sources_stale.toml \
+	    > $(BUILD)/power_sources_stale.log 2>&1; \
+	stale_status=$$?; cat $(BUILD)/power_sources_stale.log; \
+	if [ $$stale_status -ne 0 ] && grep -q '^POWER SOURCES FAIL .* differs' $(BUILD)/power_sources_stale.log; then \
+	    echo "POWER SOURCES STALE PASS the floorplan stage's comparison rejects $(POWER_SOURCES_STALE)"; \
+	else \
+	    echo "POWER SOURCES STALE FAIL the floorplan stage's comparison does not reject $(POWER_SOURCES_STALE)"; \
+	    exit 1; \
+	fi
+
+# --------------------------------------------------------------------------
 # Picture
 # --------------------------------------------------------------------------
 
@@ -182,6 +234,9 @@ help:
 	@echo "check-placed                                         signoff --early and own checks on the detailed-placed database"
 	@echo "check-routed                                         own scripts on the final database"
 	@echo "check-route                                          signoff routing and drc on the routed database before the timing ECO"
+	@echo "check-power-sources                                  committed bump landings against the floorplan's, run by the floorplan stage"
+	@echo "check-power-sources-stale                            the same comparison must reject the old revision's landings"
+	@echo "power-sources-update                                 writes the floorplan's bump landings to signoff/power_sources.toml"
 	@echo "signoff                                              whole sign-off and own scripts, rebuilds to GDS"
 	@echo "revision signoff-revision check-revision             I/O revision on the final base, its sign-off and own scripts"
 	@echo "views                                                hand-off views of one revision (VIEWS_* variables), each read back"

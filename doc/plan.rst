@@ -553,9 +553,9 @@ The top level is expected to land one bump of each rail about every 50 um
 in both directions, and the block's M9 straps are its supply pins. The
 drop is therefore analysed with the supply fed at those landings only, one
 on the nearest M9 strap of each rail at each point of a 50 um grid over the
-die (``power.sources`` in the sign-off configuration, written by
-``scripts/power_sources.tcl``), not over every strap, which would show
-almost no drop.
+die (``power.sources`` in ``signoff/power_sources.toml``, which both
+sign-off configurations include, written by ``scripts/power_sources.tcl``),
+not over every strap, which would show almost no drop.
 
 Timing budgets
 ==============

@@ -66,10 +66,15 @@ revision: final
 # others give. The four-state check reads the RTL, which the revision
 # leaves as it is, so check-routed covers it. The port budget check stands
 # in for sign-off's, which does not apply the revision's 470 ps (run 19).
+# The revision's sign-off takes the base's bump landings, so its own grid
+# must give the same list.
 check-revision: revision
 	@status=0; \
 	CHECK_DB=$(REVISION_RESULTS)/6_final.odb CHECK_STAGE=routed CHECK_REVISION=eco \
 	    CHECK_BASE_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(REVISION_RESULTS)/6_final.odb POWER_SOURCES_OUT=$(BUILD)/power_sources_revision.toml \
+	    $(OPENROAD) scripts/power_sources.tcl && \
+	    { $(call compare_power_sources,$(POWER_SOURCES),$(BUILD)/power_sources_revision.toml,$(REVISION_RESULTS)/6_final.odb); } || status=1; \
 	CHECK_INPUT=$(REVISION_RESULTS)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
 	CHECK_DB=$(REVISION_RESULTS)/6_final.odb CHECK_LIBS="$(SLOW_LIBS)" \
 	    $(OPENROAD) eco/port_budget.tcl || status=1; \

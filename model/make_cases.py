@@ -383,9 +383,11 @@ Origin
 
 Every file in this folder, this one included, is written by
 ``model/make_cases.py`` from the reference model ``model/geoduck_model.py``
-with fixed seeds, and the first line of each vector file says so. The files
-are committed together with their generator. After a change to either,
-regenerate them from the repository root with
+with fixed seeds, and the first line of each vector file says so. The one
+exception is ``power_sources/``, which holds the bump landings that ``make
+check-power-sources-stale`` must see rejected. The files are committed
+together with their generator. After a change to either, regenerate them
+from the repository root with
 
     python3 model/make_cases.py
 
