@@ -19,7 +19,8 @@ check that its last column names, and fixed in the specification, the plan
 or the RTL as the table states. Findings from DR-19 on came from a review
 of the revised plan against the requirements and the first full pass
 (run 11). Their last column names the run that covers each, and says so
-where that run has not been made yet.
+where that run has not been made yet. DR-36 was found in the sign-off
+configurations after release 1.0.
 
 The findings are listed in the following table. Runs are the testbench runs
 of ``tb/README.rst``, named by their ``+test`` argument.
@@ -434,3 +435,23 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - a trial on run 21's revision (751, 331 and 0 markers, 3,333 s on
        eight threads); run 24's timing ECO with the same route: 0 markers,
        sign-off ``drc`` and ``routing`` pass.
+   * - DR-36
+     - The revision's sign-off configuration fed the rails at landings
+       copied from the base's configuration before the outline was fixed
+       and before the grid of run 14 (rows at 23.76, 71.28 and 118.80 um,
+       VDD columns from 29.66 um), while its comment called them generated
+       from the floorplan. Its drop on run 25 (1.43% on VDD, 1.36% on VSS)
+       and the base's (1.66%, 1.50%) therefore described two landing
+       patterns on one grid, and nothing compared either list with the
+       floorplan.
+     - medium
+     - One list, ``signoff/power_sources.toml``, written by
+       ``scripts/power_sources.tcl`` from the floorplan database and
+       included by both sign-off configurations. The floorplan stage
+       generates it again and fails on any difference, and ``make
+       check-revision`` compares the revision's grid with it.
+     - ``make check-power-sources-stale``: the old revision list under the
+       committed header fails the comparison, every one of its 66 landings
+       differing;
+       sign-off ``ir`` of run 25's revision database with the one list at
+       commit ``85d4238``: 1.66% on VDD and 1.50% on VSS, as the base.

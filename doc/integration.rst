@@ -169,28 +169,78 @@ Power
 
 The supply pins are the block's M9 straps, 1.6 um wide at a pitch of 5.4
 um for each rail, running north to south across the whole die. The static
-drop of the block is analysed with the supply fed only at landing points,
-one for each rail about every 50 um in both directions on the nearest strap
-of that rail (33 points a rail). The top level must land its bump array, or
-its own grid, on the block's M9 straps at least that densely. The drop
-figure of the block holds only under that assumption, and the top level
-adds its own drop from the bumps to those points. The SRAM macros are
-taken at the power of their views, which assume an ungated clock. The
-figures are given in the following table (sign-off of run 25, equal to
-run 24's).
+drop of the block is analysed with the supply fed only at the landing
+points of the top level's bumps, 33 for each rail, the same for both
+revisions. They are the points of an array of 11 by 3 bumps, 51.25 um
+apart along the block and 46.98 um across it, each moved onto the centre
+line of the nearest strap of its rail. The top level must land its bumps,
+or its own grid, on the block's M9 straps at these points, and may add
+further landings. The drop figures hold only under that requirement, and
+the top level adds its own drop from the bumps to these points.
 
-=============================== =================== ===================
-Figure                          Base                Revision
-=============================== =================== ===================
-Static drop, VDD                1.66% (11.6 mV)     1.43% (10.0 mV)
-Static drop, VSS                1.50% (10.5 mV)     1.36% (9.6 mV)
-Power at TT on the workload     100.8 mW            100.9 mW
-SRAM macros' share of it        63.6 mW             63.6 mW
-=============================== =================== ===================
+The landing points are given in the following table, in um from the die's
+lower left corner. Every column is landed at y 23.49, 70.47 and 117.45 um
+on both rails. The table is the list that ``scripts/power_sources.tcl``
+generates from the floorplan database into ``signoff/power_sources.toml``,
+which both sign-off configurations include.
 
-The block's share of the drop is the larger of its two revisions, 1.66%
-of VDD. The top level's budget for its own drop is what remains of its
-supply tolerance after that share.
+====== ======== ========
+Column VDD x    VSS x
+====== ======== ========
+1      23.76    26.46
+2      77.76    75.06
+3      126.36   129.06
+4      180.36   177.66
+5      228.96   231.66
+6      282.96   280.26
+7      331.56   334.26
+8      385.56   382.86
+9      434.16   436.86
+10     488.16   485.46
+11     536.76   539.46
+====== ======== ========
+
+The drop was measured on run 25's final databases of both revisions by
+sign-off's ir check at commit ``85d4238``, once with the listed landings
+and once each with the whole bump array shifted by 25 um, half its pitch,
+along the block (x) or across it (y) before the bumps are moved onto the
+straps. A row that the shift pushes off the die comes back in at its far
+edge, so the shift in y lands one row at the south ends of the straps
+(y 2.15 um). The shifted figures show how far the drop depends on where
+the top level's array falls, and are reported only. The figures are given
+in the following table.
+
+========================= ================ ================ ================ ================
+Landings                  Base, VDD        Base, VSS        Revision, VDD    Revision, VSS
+========================= ================ ================ ================ ================
+as listed                 1.66% (11.6 mV)  1.50% (10.5 mV)  1.66% (11.6 mV)  1.50% (10.5 mV)
+array shifted 25 um in x  1.70% (11.9 mV)  1.40% (9.8 mV)   1.70% (11.9 mV)  1.40% (9.8 mV)
+array shifted 25 um in y  2.07% (14.5 mV)  1.82% (12.7 mV)  2.07% (14.5 mV)  1.82% (12.7 mV)
+========================= ================ ================ ================ ================
+
+Each figure is ``signoff run signoff/geoduck_res.toml --only ir -j 4``
+for the base and ``signoff run signoff/geoduck_res_eco.toml --only ir -j
+4`` for the revision. For the shifted arrays, ``scripts/power_sources.tcl``
+with ``POWER_SOURCES_SHIFT="25 0"`` or ``"0 25"`` wrote the landings from
+run 25's floorplan database, and the run took them with ``-D
+landings=FILE``. Run 25's own sign-off of the revision gave 1.43% and
+1.36% with landings drawn for an earlier outline and grid (design review
+DR-36), and that figure is withdrawn.
+
+The worst drop lies at the base FIFO's SRAM macro near the north edge
+(x 111.8, y 128.0 um) in every case. The shift in x changes the drop by
+0.1 points at most, but the shift in y moves the nearest row of landings
+from 117.45 to 95.47 um and takes the VDD drop over the limit of 2% in
+both revisions. The top level must therefore land at the listed rows, and a
+bump array of the same pitch at another offset does not meet the
+requirement.
+
+The power at TT on the workload is 100.8 mW for the base and 100.9 mW for
+the revision, 63.6 mW of it in the SRAM macros, which are taken at the
+power of their views with an ungated clock (sign-off of run 25, equal to
+run 24's). The block's share of the drop at the listed landings is 1.66%
+of VDD in both revisions. The top level's budget for its own drop is what
+remains of its supply tolerance after that share.
 
 Test
 ====

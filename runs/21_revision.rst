@@ -67,6 +67,10 @@ Slew                            the base's 24 pins at SS (scan-enable tree), as 
                                 clock-pin slew 46.3 ps at TT
 =============================== ===============================================================
 
+The drop of 1.43% was computed with landings drawn for an earlier outline
+and grid, not the base's (design review DR-36), and was not measured again
+on this database.
+
 The slack and electrical misses are the base's. The routing and DRC
 markers are new: they lie where the revision's route placed the 131 pin
 buffers and rerouted the temporal out port's nets, with the other nets

@@ -90,6 +90,11 @@ Cells, utilization              106,100, 52.9%              106,231, 52.9%
 The sign-off's effective SDC of the ``func`` mode carries 470 ps of output
 delay on the coefficient outputs, so its setup figures include them.
 
+The revision's drop of 1.43% was computed with landings drawn for an
+earlier outline and grid, not the base's. With the base's landings the
+byte-identical database of run 25's revision gives 1.66% on VDD and 1.50%
+on VSS, as the base (design review DR-36).
+
 4. Own scripts
 ==============
 
