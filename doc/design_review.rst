@@ -19,8 +19,8 @@ check that its last column names, and fixed in the specification, the plan
 or the RTL as the table states. Findings from DR-19 on came from a review
 of the revised plan against the requirements and the first full pass
 (run 11). Their last column names the run that covers each, and says so
-where that run has not been made yet. DR-36 was found in the sign-off
-configurations after release 1.0.
+where that run has not been made yet. DR-36 to DR-40 concern release 1.0
+and were fixed after it.
 
 The findings are listed in the following table. Runs are the testbench runs
 of ``tb/README.rst``, named by their ``+test`` argument.
@@ -454,4 +454,64 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        committed header fails the comparison, every one of its 66 landings
        differing;
        sign-off ``ir`` of run 25's revision database with the one list at
-       commit ``85d4238``: 1.66% on VDD and 1.50% on VSS, as the base.
+       commit ``c8de836``: 1.66% on VDD and 1.50% on VSS, as the base.
+   * - DR-37
+     - The timing ECO's route stopped with DRT-1231 on two cell pins of
+       nets that no edit had touched (run 24). Each net's old wire ended
+       exactly on a gcell line over its own pin, with the pin's access
+       point across the line, and both lines bounded the router's boxes
+       in the pass that stopped. A list of those two pins then served as
+       a flow step.
+     - medium
+     - Before routing, the route session reroutes every net with such an
+       end on a cell pin (``flow/eco_route.tcl``), in place of the list.
+       The cause rests on the geometry of the two stops and on the
+       router's log, and is not proved. The retry of a stopped route stays
+       (``flow/eco_step.tcl``), and ``tests/eco_retry`` replays run 24's
+       stop to exercise it.
+     - a dry run of the route session on run 25's edits: 68 nets, both of
+       run 24's pins among them. RUN26_ECO_ROUTE
+   * - DR-38
+     - The top part's rule drew M6 at double width (64 nm), an even
+       multiple of the 32 nm width, which the deck forbids (M6.W.3). Only
+       the timing ECO removed the two markers on ``clock_level_3_6_net``,
+       by routing the net again without the rule (run 24).
+     - medium
+     - The rule keeps double spacing at the default width. The router runs
+       these nets on M4 and M5 (run 25: 4,003 of 4,135 um), and the next
+       width that the technology's width table allows on M6 and M7 is
+       160 nm, so a wider rule buys nothing there. The ECO no longer
+       reroutes clock nets.
+     - ``make check-route`` (sign-off's routing and drc items on the
+       routed database before the ECO): run 25's database fails on the two
+       M6.W.3 markers, RUN26_CHECK_ROUTE
+   * - DR-39
+     - The tree step's design repair, with the scan enable's case lifted,
+       left the upper nets of the scan-enable tree over the slew limit
+       (run 25's tree-step database: 1.22 ns at ``scan_en_tree_2_1/A`` by
+       placement estimate, 14 inputs over), and only the timing ECO
+       buffered them (four buffers). Why that repair left them is not
+       known.
+     - medium
+     - The tree meets the limit by construction, with groups of 4 above
+       the leaf buffers and BUFx12f repeaters at most 120 um apart on
+       longer branches (``flow/scan_enable_tree.tcl``, derived in the plan,
+       section Test). The tree step reports the tree's worst slew before
+       and after its repair, and the ECO counts its cells on the tree.
+     - run 26: 6 repeaters, worst 211.9 ps before and 212.2 ps after the
+       tree step's repair by placement estimate, none added by that
+       repair. RUN26_ECO_SE
+   * - DR-40
+     - Three mutants survived the mutant check, and the documents argued
+       in words only that they change no output.
+     - low
+     - ``make check-function`` proves two of them equivalent at their
+       unit's outputs (``tests/formal/``): the upsampler's carry bit by
+       EQY, and the L-1 tag gate stuck at 1 by k-induction on a miter of
+       the L-1 stage and line buffer, with stated assumptions and the
+       level and reconstruction datapath compared only through ``step``
+       and ``late_base``. The third
+       (``room`` of the source ring stuck at 1) changes an output of its
+       own unit, and no proof was written for it.
+     - ``make check-function`` of ``46b4dc0``: both proofs pass and both
+       harnesses refute a fault (carry cleared, tag enable late).

@@ -201,7 +201,7 @@ Column VDD x    VSS x
 ====== ======== ========
 
 The drop was measured on run 25's final databases of both revisions by
-sign-off's ir check at commit ``85d4238``, once with the listed landings
+sign-off's ir check at commit ``c8de836``, once with the listed landings
 and once each with the whole bump array shifted by 25 um, half its pitch,
 along the block (x) or across it (y) before the bumps are moved onto the
 straps. A row that the shift pushes off the die comes back in at its far

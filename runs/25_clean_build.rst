@@ -108,7 +108,7 @@ section 3): setup +5.9 / +130.2 / +185.4 ps and hold +25.1 / +14.9 /
 +5.1 ps at SS / TT / FF, changed share 0.0014, port-register skew 18.9 ps
 at SS, static drop 1.43% on VDD and 1.36% on VSS. That drop was computed
 with landings drawn for an earlier outline and grid. Checked again with
-the base's landings at commit ``85d4238``, the revision's database gives
+the base's landings at commit ``c8de836``, the revision's database gives
 1.66% on VDD and 1.50% on VSS, as the base (design review DR-36).
 
 ``make check-revision`` gave::
