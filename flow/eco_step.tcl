@@ -15,6 +15,12 @@ if {![info exists ::env(GEODUCK_ECO)] || $::env(GEODUCK_ECO) != 1} {
     return
 }
 
+# The density fill step copied 5_route.odb to 6_1_fill.odb before this
+# hook. The copy is removed, because make would take it as the stage's
+# result after a failed session (run 26: the final report then ran on the
+# database without the ECO). eco_route.tcl writes the stage's result.
+file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
+
 # The router can stop with DRT-1231 on a routed pin left without an access
 # point (run 24, two pins of untouched nets), though eco_route.tcl reroutes
 # the nets whose wires set that up. The route session then runs again with
