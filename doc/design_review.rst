@@ -470,7 +470,9 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        (``flow/eco_step.tcl``), and ``tests/eco_retry`` replays run 24's
        stop to exercise it.
      - a dry run of the route session on run 25's edits: 68 nets, both of
-       run 24's pins among them. RUN26_ECO_ROUTE
+       run 24's pins among them. Run 26's ECO: 82 such nets rerouted with the
+       137 that the edits opened, 0 markers after four passes, no stop.
+       The replay of ``tests/eco_retry`` has not been run.
    * - DR-38
      - The top part's rule drew M6 at double width (64 nm), an even
        multiple of the 32 nm width, which the deck forbids (M6.W.3). Only
@@ -484,7 +486,9 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        reroutes clock nets.
      - ``make check-route`` (sign-off's routing and drc items on the
        routed database before the ECO): run 25's database fails on the two
-       M6.W.3 markers, RUN26_CHECK_ROUTE
+       M6.W.3 markers, and run 26's passes both items. Run 26's sign-off
+       after the ECO: clock-pin slew 44.0 ps at TT, port-register skew
+       22.6 ps at SS (run 25: 45.1 and 19.0 ps).
    * - DR-39
      - The tree step's design repair, with the scan enable's case lifted,
        left the upper nets of the scan-enable tree over the slew limit
@@ -500,7 +504,8 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        and after its repair, and the ECO counts its cells on the tree.
      - run 26: 6 repeaters, worst 211.9 ps before and 212.2 ps after the
        tree step's repair by placement estimate, none added by that
-       repair. RUN26_ECO_SE
+       repair. The timing ECO's slew repair added no cell on the tree
+       (run 25: four), and sign-off's electrical check passed.
    * - DR-40
      - Three mutants survived the mutant check, and the documents argued
        in words only that they change no output.

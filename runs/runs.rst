@@ -52,7 +52,13 @@ sign-off). Its fourth row is the I/O revision built on that database and
 routed with one plain detailed route, timed by the revision's whole
 sign-off, with the DRC figure of the deck. Run 25 is ``make signoff`` of a
 clean clone, whose base (first row) and revision (second row) equal run
-24's final databases byte for byte, timed by their whole sign-offs.
+24's final databases byte for byte, timed by their whole sign-offs. Run
+26 is run 25's build folder built again from the tree step with the
+reworked scan-enable tree, clock rule and ECO route (first row, the flow's
+own figures at global route), then through the timing ECO and timed by
+the whole sign-off (second row, DRC from the deck). Its third row is the
+I/O revision built on that database, timed by the revision's whole
+sign-off.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -88,4 +94,6 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 24  5f13cbe, 4 lanes      revision    +5.9       0            +5.1      0                  0       14,355
 25  5f13cbe, 4 lanes      routed, ECO +5.2       0            +5.2      0                  0       14,339
 25  5f13cbe, 4 lanes      revision    +5.9       0            +5.1      0                  0       14,355
+26  5f13cbe, 4 lanes      global rt.  +14.6      0            +10.0     0                  -       not read
+26  5f13cbe, 4 lanes      routed, ECO +8.4       0            +1.9      0                  0       14,337
 === ===================== =========== ========== ============ ========= ================== ======= =============
