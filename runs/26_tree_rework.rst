@@ -155,3 +155,19 @@ arrives about 5 ps later at every corner. The tree step's figures equal
 run 25's, and the runs part at global route, whose repair buffered 57 nets
 for slew and added 286 hold buffers (run 25: 67 and 219). The differences
 were not traced path by path.
+
+6. Own scripts
+==============
+
+``make check-route check-placed check-routed NUM_CORES=4`` ended with
+status 0. Its own scripts gave::
+
+   FLOORPLAN CHECK PASS
+   PASS  slvt_share       1.5% (1557 SLVT of 106093 cells; RVT 83117, LVT 21419, SRAM 0, other 0; at most 25%)
+   PORT SPREAD PASS clk corner=slow spread=28.9 ps limit=44.4 ps mean=507.2 ps insertion=453.4/513.0/565.0 ps
+   PORT SPREAD PASS clk corner=fast spread=17.7 ps limit=44.4 ps mean=337.9 ps insertion=297.2/336.9/374.3 ps
+   SCAN SHIFT PASS chains=16 longest=856 flops=12948
+   XCHECK PASS
+
+The port spread of ``clk`` grew from 24.8 and 13.8 ps (run 25) to 28.9
+and 17.7 ps at the slow and fast corners, within the 44.4 ps limit.
