@@ -332,7 +332,10 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - run 16 (estimate). Run 24's revision: 36.1 ps at SS in the edit
        session's estimate, and the routed sign-off passed with every path
        at +5.9 ps or more at SS (29 passed). Run 25's revision is
-       byte-identical and gave the same figures.
+       byte-identical and gave the same figures. Run 26's revision misses:
+       the repair stopped at +6.2 ps by estimate, and sign-off read
+       -11.8 ps at SS on ``temporal_out_tready`` (22 endpoints), an open
+       failure.
    * - DR-28
      - The dead-zone quantizer and the dequantizer had an ``enable`` input
        that all twelve instances tied high, since their clocks are gated

@@ -171,3 +171,33 @@ status 0. Its own scripts gave::
 
 The port spread of ``clk`` grew from 24.8 and 13.8 ps (run 25) to 28.9
 and 17.7 ps at the slow and fast corners, within the 44.4 ps limit.
+
+7. I/O revision
+===============
+
+``make signoff-revision NUM_CORES=12`` built the revision on run 26's
+final database, beside the end of section 6's checks. Its edit session
+gave::
+
+   REVISION base     slow  port tready      setup     11.7 ps  hold     75.4 ps
+   REVISION cells: 132 added, 9 resized, 0 moved; fillers 1210 removed, 1377 added
+   REVISION estimate slow  setup worst      6.2 ps  TNS       0.0 ps      0 endpoints under 0
+   REVISION estimate fast  hold  worst      3.4 ps  TNS       0.0 ps      0 endpoints under 0
+   REVISION estimate slow  port tready      setup      6.2 ps  hold    122.7 ps
+
+Its route took 283 open nets, and its markers fell 616, 200, 195 and 0 in
+four passes (2,266 s, 41.5 GB). The sign-off failed setup at SS::
+
+   FAIL  slack        35 of 36 items passed, 341 s
+           fail setup/func/SS: -0.011839 ns (at least 0), temporal_out_tready to u_back/u_temporal_out/u_port/out_data[59]$_DFFE_PP_/D; 22 of 28946 endpoints miss, by 0.09814 ns in all
+
+The path runs from the east-edge pin through the revision's pin buffer,
+the base's port buffer, the global-route step's hold delay on the port
+(``port_hold_temporal_out_tready_grt1``, 46.8 ps), and the OR2x6 and
+BUFx12f that fan the ready out to the write-back port's output register
+enables. The revision's repair stopped at its 5 ps margin on its own
+estimate (+6.2 ps), which sign-off's extraction read 18 ps worse. On run
+25 the same repair started from 7.2 ps on the base and reached 36.1 ps by
+estimate (24 cells resized, 1 moved), and its sign-off passed. This is
+design review DR-27's failing case again, and it is open: no fix was made
+or run.
