@@ -201,3 +201,35 @@ estimate (+6.2 ps), which sign-off's extraction read 18 ps worse. On run
 estimate (24 cells resized, 1 moved), and its sign-off passed. This is
 design review DR-27's failing case again, and it is open: no fix was made
 or run.
+
+The whole sign-off ended::
+
+   SIGNOFF FAIL geoduck_res_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other item passed, and ``make check-revision`` passed every own
+script (port budget at 470 ps on 197 outputs, the landing list against the
+revision's grid, clk port spread 28.8 and 17.7 ps, scan shift). The
+figures are given in the following table, beside run 25's revision.
+
+=============================== =========================== ===========================
+Figure                          Run 25 revision             Run 26 revision
+=============================== =========================== ===========================
+Setup, worst (SS / TT / FF)     +5.9 / +130.2 / +185.4 ps   -11.8 / +116.6 / +183.9 ps
+Hold, worst (SS / TT / FF)      +25.1 / +14.9 / +5.1 ps     +22.2 / +11.7 / +3.3 ps
+Changed cells                   131 added, 24 resized,      132 added, 9 resized,
+                                1 moved                     0 moved
+Static drop, VDD                1.43% (old landings),       1.66%, one landing list
+                                1.66% with the one list
+Power (TT, workload)            100.9 mW                    100.9 mW
+=============================== =========================== ===========================
+
+The revision's drop with the one landing list equals the base's, as run
+25's revision gave when checked again (design review DR-36).
+
+8. Not run
+==========
+
+The replay of ``tests/eco_retry`` was not run, so the ECO route's retry
+has still never run. ``signoff run --release`` and ``make handoff`` were
+not run on run 26, and no uninterrupted ``make signoff`` of a clean
+checkout was made with these changes.

@@ -96,4 +96,5 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 25  5f13cbe, 4 lanes      revision    +5.9       0            +5.1      0                  0       14,355
 26  5f13cbe, 4 lanes      global rt.  +14.6      0            +10.0     0                  -       not read
 26  5f13cbe, 4 lanes      routed, ECO +8.4       0            +1.9      0                  0       14,337
+26  5f13cbe, 4 lanes      revision    -11.8      -98.1        +3.3      0                  0       14,353
 === ===================== =========== ========== ============ ========= ================== ======= =============
