@@ -176,6 +176,205 @@ foreach inst [$block getInsts] {
     set before_master([$inst getName]) [[$inst getMaster] getName]
 }
 
+# Pins of each signal net before the edits: a net whose pins are still
+# these is the net that the base's extraction describes
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+array unset base_pins
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        set base_pins([$net getName]) [net_pins $net]
+    }
+}
+
+# --------------------------------------------------------------------------
+# The base's extraction, read again
+# --------------------------------------------------------------------------
+
+# The repair times every net that it changes from its placement, and the
+# base's extraction is lost for it even where the wire stays. On run 26
+# the repair's nine VT swaps and one sizing on the write-back port's ready
+# tree left its 70-load net20967 with a placement estimate (41.95 fF
+# against 40.86 fF extracted, and 35 ps less delay to and through the OA211
+# on sign-off's worst path), and its view of the 262 endpoints behind
+# temporal_out_tready differed from sign-off's on the routed revision by
+# -29 to +21 ps: the repair stopped at +6.2 ps while sign-off read
+# -11.8 ps. A VT swap keeps every
+# pin shape (the kit's cells differ only in their VT layers), so swapped
+# cells keep their wires below, and each net whose pins are still the
+# base's takes the base's extraction again here (for the nets of a cell
+# sized to another footprint, whose wires are routed again, that takes the
+# new route to follow the old). Nets that the edits rewired or added are
+# estimated from their placement.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
+proc read_base_extraction {} {
+    # Rewired nets: the base's nets whose pins changed. New nets: those
+    # that the base does not have. Both are timed from their placement.
+    # Removed nets: the base's nets that the repair took out (a buffer
+    # removed). Rewired and removed nets are dropped from the copy.
+    set skip {}
+    set estimated {}
+    set present {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set key [string map {\\ {}} $name]
+        dict set present $name 1
+        if {![info exists ::base_pins($name)]} {
+            dict set estimated $key 1
+        } elseif {$::base_pins($name) ne [net_pins $net]} {
+            dict set skip $key 1
+            dict set estimated $key 1
+        }
+    }
+    set rewired [dict size $skip]
+    foreach name [array names ::base_pins] {
+        if {![dict exists $present $name]} {
+            dict set skip [string map {\\ {}} $name] 1
+        }
+    }
+
+    # A scene's view is replaced whole by read_spef (on run 26's database
+    # the new pin nets lost their estimates), so each scene's copy carries the
+    # estimates of those nets too, from the estimate's own SPEF in the
+    # base's units (ns, pF, ohm against ps, fF, kohm)
+    set stem $::results/6_revision_estimate
+    estimate_parasitics -placement -spef_file $stem.spef
+    set copies {}
+    set outs {}
+    foreach scene [sta::scenes] {
+        if {![file exists ${stem}_$scene.spef]} {
+            error "no estimate SPEF ${stem}_$scene.spef for scene $scene"
+        }
+        lappend copies $scene $::results/6_revision_base_$scene.spef
+        lappend outs [open $::results/6_revision_base_$scene.spef w]
+    }
+
+    # A coupling capacitance of a kept net to a dropped one is kept as a
+    # capacitance to ground
+    set in [open $::base/6_final.spef r]
+    set ids {}
+    set dropping 0
+    set dropped 0
+    set grounded 0
+    set part ""
+    while {[gets $in line] >= 0} {
+        if {$dropping} {
+            if {[string match {[*]END*} $line]} {
+                set dropping 0
+            }
+            continue
+        }
+        if {[regexp {^[*]D_NET\s+(\S+)} $line -> id]} {
+            set part ""
+            if {[dict exists $ids $id] || [dict exists $skip [string map {\\ {}} $id]]} {
+                set dropping 1
+                incr dropped
+                continue
+            }
+        } elseif {[string match {[*]CAP*} $line]} {
+            set part cap
+        } elseif {[string match {[*]*} $line]} {
+            set part ""
+            if {[regexp {^([*][0-9]+)\s+(\S+)$} $line -> id name] \
+                    && [dict exists $skip [string map {\\ {}} $name]]} {
+                dict set ids $id 1
+            }
+        } elseif {$part eq "cap" \
+                      && [regexp {^(\S+)\s+(\S+)\s+(\S+):\S+\s+(\S+)$} $line -> index node other value] \
+                      && ([dict exists $ids $other] || [dict exists $skip [string map {\\ {}} $other]])} {
+            set line "$index $node $value"
+            incr grounded
+        }
+        foreach out $outs {
+            puts $out $line
+        }
+    }
+    close $in
+    # A rewired net that the copy still held would be read with pins that
+    # it no longer has
+    if {[dict size $skip] && !$dropped} {
+        error "none of [dict size $skip] rewired nets found in the base's extraction"
+    }
+
+    set appended 0
+    foreach {scene copy} $copies out $outs {
+        set in [open ${stem}_$scene.spef r]
+        set keep 0
+        set part ""
+        set count 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^[*]D_NET\s+(\S+)\s+(\S+)} $line -> name total]} {
+                set keep [dict exists $estimated [string map {\\ {}} $name]]
+                set part ""
+                if {$keep} {
+                    puts $out "*D_NET $name [expr {$total / 1000.0}]"
+                    incr count
+                }
+                continue
+            }
+            if {!$keep} {
+                continue
+            }
+            switch -glob -- $line {
+                {[*]CAP*} {set part cap}
+                {[*]RES*} {set part res}
+                {[*]END*} {set part ""; set keep 0}
+                {[*]*}    {}
+                default {
+                    if {$part ne "" && [regexp {^(\S+\s.*\s)(\S+)$} $line -> head value]} {
+                        set scale [expr {$part eq "cap" ? 1e-3 : 1e3}]
+                        set line $head[expr {$value * $scale}]
+                    }
+                }
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        file delete ${stem}_$scene.spef
+        if {$count != [dict size $estimated]} {
+            error "the estimate of scene $scene holds $count of [dict size $estimated] estimated nets"
+        }
+        set appended $count
+    }
+    foreach {scene copy} $copies {
+        read_spef -corner $scene $copy
+        file delete $copy
+    }
+    puts "REVISION base's extraction read again: $dropped nets dropped ($rewired rewired, the rest removed), $grounded coupling capacitances to them grounded, $appended nets estimated"
+    return [list $rewired $appended]
+}
+
+proc worst_setup {scene} {
+    set path [lindex [find_timing_paths -path_delay max -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+    return [expr {[$path slack] * 1e12}]
+}
+
+proc master_changes {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![info exists ::round_master($name)] || $::round_master($name) ne [[$inst getMaster] getName]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 source $flow_dir/route_pre.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
@@ -338,19 +537,47 @@ foreach {name y} $moved_ports {
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(GEODUCK_ECO_HOLD_MARGIN) \
     -max_buffer_percent 1 -verbose
-repair_timing -setup -setup_margin $::env(GEODUCK_ECO_SETUP_MARGIN) \
-    -sequence $::env(GEODUCK_ECO_SETUP_SEQUENCE) -verbose
+
+# Setup in rounds, each judged on the base's extraction read again, until
+# the worst slack at SS reaches the margin, a round changes no cell, or
+# four rounds have run
+set margin $::env(GEODUCK_ECO_SETUP_MARGIN)
+for {set round 1} {1} {incr round} {
+    array unset round_master
+    foreach inst [$block getInsts] {
+        set round_master([$inst getName]) [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $margin \
+        -sequence $::env(GEODUCK_ECO_SETUP_SEQUENCE) -verbose
+    set edits    [master_changes]
+    lassign [read_base_extraction] rewired estimated
+    set worst [worst_setup slow]
+    puts [format "REVISION setup round %d: %d cells added or changed, worst %.1f ps at SS on the base's extraction and %d estimated nets (%d of them rewired)" \
+              $round $edits $worst $estimated $rewired]
+    if {$worst >= $margin || $edits == 0 || $round == 4} {
+        break
+    }
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # --------------------------------------------------------------------------
 # Legalize only what changed
 # --------------------------------------------------------------------------
 
+# A cell that only changed its VT keeps its place and its wires
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![info exists before($name)]} {
         lappend changed $inst
+    } elseif {$before_master($name) ne $master} {
+        if {[footprint $before_master($name)] eq [footprint $master]} {
+            incr swapped
+        } else {
+            lappend changed $inst
+        }
     }
 }
 
@@ -439,8 +666,8 @@ foreach name [array names before_master] {
         incr fill_start
     }
 }
-puts [format "REVISION cells: %d added, %d resized, %d moved; fillers %d removed, %d added" \
-          $added $resized $moved $removed_fill $added_fill]
+puts [format "REVISION cells: %d added, %d resized, %d VT swaps in place, %d moved; fillers %d removed, %d added" \
+          $added $resized $swapped $moved $removed_fill $added_fill]
 puts [format "REVISION %.2f%% of %d instances added or moved, %.2f%% with fillers; %.2f%% of %d without fill" \
           [expr {100.0 * ($added + $moved) / $start}] $start \
           [expr {100.0 * ($added + $moved + $added_fill) / $start}] \
@@ -479,6 +706,9 @@ puts "REVISION [array size touched] nets touched, $destroyed wires destroyed"
 global_route -end_incremental -congestion_report_file $reports/6_revision_congestion.rpt
 source $flow_dir/global_connect.tcl
 
+# Legalization moved new cells, whose nets the timer estimated again
+lassign [read_base_extraction] rewired estimated
+puts "REVISION final view: base's extraction and $estimated estimated nets ($rewired of them rewired)"
 revision_report estimate
 
 # --------------------------------------------------------------------------
