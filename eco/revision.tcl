@@ -294,10 +294,16 @@ proc read_base_extraction {} {
                 dict set ids $id 1
             }
         } elseif {$part eq "cap" \
-                      && [regexp {^(\S+)\s+(\S+)\s+(\S+):\S+\s+(\S+)$} $line -> index node other value] \
-                      && ([dict exists $ids $other] || [dict exists $skip [string map {\\ {}} $other]])} {
-            set line "$index $node $value"
-            incr grounded
+                      && [regexp {^(\S+)\s+((\S+):\S+)\s+((\S+):\S+)\s+(\S+)$} $line -> \
+                              index first first_net second second_net value]} {
+            # Either node may be the other net's
+            if {[dict exists $ids $second_net] || [dict exists $skip [string map {\\ {}} $second_net]]} {
+                set line "$index $first $value"
+                incr grounded
+            } elseif {[dict exists $ids $first_net] || [dict exists $skip [string map {\\ {}} $first_net]]} {
+                set line "$index $second $value"
+                incr grounded
+            }
         }
         foreach out $outs {
             puts $out $line
