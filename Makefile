@@ -100,8 +100,11 @@ check-scan: global_place
 
 # Legal placement is judged on the detailed-placed database
 check-placed: place
+	$(MAKE) --no-print-directory check-placed-built
+
+check-placed-built:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb \
-	    -j $(NUM_CORES) --out build/signoff/early
+	    -j $(SIGNOFF_JOBS) --out build/signoff/early
 	CHECK_DB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_placed.tcl
 	CHECK_DB=$(BUILD)/placed.odb CHECK_STAGE=placed \
 	    $(OPENROAD) scripts/check_floorplan.tcl
@@ -119,6 +122,9 @@ SLOW_LIBS      = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILE
 FAST_LIBS      = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
 
 check-routed: final
+	$(MAKE) --no-print-directory check-routed-built
+
+check-routed-built:
 	@status=0; \
 	CHECK_DB=$(BUILD)/final.odb CHECK_STAGE=routed $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_INPUT=$(BUILD)/final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
@@ -132,9 +138,6 @@ check-routed: final
 	bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 
-# Whole sign-off from a clean checkout, hours long, outside CI
-# The revision is built on the base's final database after the base's own
-# sign-off, so that a failure of the revision leaves the base judged
 # The routed database before the timing ECO, streamed on its own, must
 # pass the routing and drc items as it stands. Its DEF stands beside the
 # base's results, since the KLayout technology file gives LEF paths from
@@ -142,21 +145,65 @@ check-routed: final
 PRE_ECO := $(BUILD)/results/asap7/$(DESIGN)/pre_eco
 
 check-route: final
+	$(MAKE) --no-print-directory check-route-built
+
+check-route-built:
 	@mkdir -p $(PRE_ECO)
 	CHECK_DB=$(RESULTS)/5_route.odb CHECK_DEF=$(PRE_ECO)/6_final.def \
 	    $(OPENROAD) scripts/write_def.tcl
 	$(ORFS) RESULTS_DIR=$(PRE_ECO) LOG_DIR=$(PRE_ECO) \
 	    GDS_MERGED_FILE=$(PRE_ECO)/5_route.gds do-gds-merged
 	signoff run $(SIGNOFF_CONFIG) -D odb=$(RESULTS)/5_route.odb -D gds=$(PRE_ECO)/5_route.gds \
-	    --only routing,drc -j $(NUM_CORES) --out build/signoff/pre_eco
+	    --only routing,drc -j $(SIGNOFF_JOBS) --out build/signoff/pre_eco
+
+# Whole sign-off from a clean checkout, hours long, outside CI. Once the
+# flow is done, the checks of the built base run side by side, which the
+# *-built targets allow, since they do not call the flow: sign-off on
+# eight threads, the routing and drc items of the database before the ECO
+# on four, and the own scripts on three (each judges files that the flow
+# wrote, and none writes into another's folder). The revision is built on
+# the base's final database after that, so that a failure of the revision
+# leaves the base judged.
+SIGNOFF_JOBS   ?= $(NUM_CORES)
+SIGNOFF_RECORD ?= --record
+
+.PHONY: signoff-built check-route-built check-placed-built check-routed-built check-base-scripts
+
+signoff-built:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_RECORD)
+
+check-base-scripts:
+	@status=0; \
+	$(MAKE) --no-print-directory check-placed-built SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check-routed-built SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+SIDE_BY_SIDE = $(MAKE) --no-print-directory -k -j 3 --output-sync=target
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full --record || status=1; \
-	$(MAKE) --no-print-directory check-route || status=1; \
-	$(MAKE) --no-print-directory check-placed || status=1; \
-	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(SIDE_BY_SIDE) signoff-built check-route-built check-base-scripts \
+	    SIGNOFF_JOBS_FULL=8 SIGNOFF_JOBS_ROUTE=4 SIGNOFF_JOBS_SCRIPTS=3 || status=1; \
 	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	exit $$status
+
+signoff-built: SIGNOFF_JOBS = $(or $(SIGNOFF_JOBS_FULL),$(NUM_CORES))
+check-route-built: SIGNOFF_JOBS = $(or $(SIGNOFF_JOBS_ROUTE),$(NUM_CORES))
+check-base-scripts: SIGNOFF_JOBS = $(or $(SIGNOFF_JOBS_SCRIPTS),$(NUM_CORES))
+
+# Release: the whole sign-off above, then the release runs of both
+# revisions, which compare their figures with the record that it wrote,
+# and the hand-off views, read back. The base's release run and the views
+# run side by side.
+.PHONY: release release-base release-revision
+
+release-base:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
+
+release: signoff
+	@status=0; \
+	$(SIDE_BY_SIDE) release-base handoff-built SIGNOFF_JOBS=10 || status=1; \
+	$(MAKE) --no-print-directory release-revision || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -238,6 +285,7 @@ help:
 	@echo "check-power-sources-stale                            the same comparison must reject the old revision's landings"
 	@echo "power-sources-update                                 writes the floorplan's bump landings to signoff/power_sources.toml"
 	@echo "signoff                                              whole sign-off and own scripts, rebuilds to GDS"
+	@echo "release                                              signoff, then the release runs of both revisions and the hand-off views"
 	@echo "revision signoff-revision check-revision             I/O revision on the final base, its sign-off and own scripts"
 	@echo "views                                                hand-off views of one revision (VIEWS_* variables), each read back"
 	@echo "handoff                                              hand-off views of the base and the revision under build/views/"

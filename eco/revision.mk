@@ -18,6 +18,7 @@ ORFS_REVISION = $(ORFS) FLOW_VARIANT=revision REVISION_BASE=$(RESULTS) \
 REVISION_TIME = /usr/bin/time -f "REVISION session $(1): %e s, peak %M KB"
 
 .PHONY: revision-edit revision check-revision signoff-revision
+.PHONY: check-revision-built signoff-revision-built release-revision handoff-built
 
 # --------------------------------------------------------------------------
 # Build
@@ -69,6 +70,9 @@ revision: final
 # The revision's sign-off takes the base's bump landings, so its own grid
 # must give the same list.
 check-revision: revision
+	$(MAKE) --no-print-directory check-revision-built
+
+check-revision-built:
 	@status=0; \
 	CHECK_DB=$(REVISION_RESULTS)/6_final.odb CHECK_STAGE=routed CHECK_REVISION=eco \
 	    CHECK_BASE_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
@@ -87,12 +91,16 @@ check-revision: revision
 	bash tests/scan/run.sh $(REVISION_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
-# Whole sign-off of the revision and its own scripts
+# Whole sign-off of the revision and, beside it, its own scripts
 signoff-revision: revision
-	@status=0; \
-	signoff run $(REVISION_CONFIG) -j $(NUM_CORES) --out build/signoff/revision --record || status=1; \
-	$(MAKE) --no-print-directory check-revision || status=1; \
-	exit $$status
+	$(SIDE_BY_SIDE) signoff-revision-built check-revision-built SIGNOFF_JOBS_REVISION=12
+
+signoff-revision-built:
+	signoff run $(REVISION_CONFIG) -j $(or $(SIGNOFF_JOBS_REVISION),$(SIGNOFF_JOBS)) \
+	    --out build/signoff/revision $(SIGNOFF_RECORD)
+
+release-revision:
+	signoff run $(REVISION_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release_revision
 
 # --------------------------------------------------------------------------
 # Hand-off views of both revisions
@@ -100,6 +108,9 @@ signoff-revision: revision
 
 .PHONY: handoff
 handoff: revision
+	$(MAKE) --no-print-directory handoff-built
+
+handoff-built:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(REVISION_RESULTS) \
 	    VIEWS_OUT=$(CURDIR)/build/views/revision VIEWS_PIN_ORDER=$(BUILD)/pin_order_revision.txt \
