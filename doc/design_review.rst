@@ -20,7 +20,8 @@ or the RTL as the table states. Findings from DR-19 on came from a review
 of the revised plan against the requirements and the first full pass
 (run 11). Their last column names the run that covers each, and says so
 where that run has not been made yet. DR-36 to DR-40 concern release 1.0
-and were fixed after it.
+and were fixed after it, and DR-41 a failure of run 26, the first build
+of those fixes.
 
 The findings are listed in the following table. Runs are the testbench runs
 of ``tb/README.rst``, named by their ``+test`` argument.
@@ -332,10 +333,11 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - run 16 (estimate). Run 24's revision: 36.1 ps at SS in the edit
        session's estimate, and the routed sign-off passed with every path
        at +5.9 ps or more at SS (29 passed). Run 25's revision is
-       byte-identical and gave the same figures. Run 26's revision misses:
+       byte-identical and gave the same figures. Run 26's revision missed:
        the repair stopped at +6.2 ps by estimate, and sign-off read
-       -11.8 ps at SS on ``temporal_out_tready`` (22 endpoints), an open
-       failure.
+       -11.8 ps at SS on ``temporal_out_tready`` (22 endpoints), because
+       of the repair's view (DR-41). Run 27, with the repair on the base's
+       extraction: +18.2 ps there, and the revision's sign-off passed.
    * - DR-28
      - The dead-zone quantizer and the dequantizer had an ``enable`` input
        that all twelve instances tied high, since their clocks are gated
@@ -523,3 +525,24 @@ of ``tb/README.rst``, named by their ``+test`` argument.
        own unit, and no proof was written for it.
      - ``make check-function`` of ``46b4dc0``: both proofs pass and both
        harnesses refute a fault (carry cleared, tag enable late).
+   * - DR-41
+     - The I/O revision's setup repair timed every net that it changed,
+       and the nets around each cell that it swapped, from their
+       placement in place of the base's extraction. On run 26 its view of
+       the 262 endpoints behind ``temporal_out_tready`` differed from
+       sign-off's on the routed revision by -29 to +21 ps, so that the
+       repair stopped at +6.2 ps while sign-off read -11.8 ps at SS.
+     - high
+     - A VT swap keeps its cell's place and wires, since the kit's VT
+       variants differ only in their VT layers. The setup repair runs in
+       rounds, and after each the view reads the base's extraction again
+       for every net whose pins are the base's, with placement estimates
+       for the nets that the edits rewired or added, carried in the same
+       copy, and coupling capacitances to dropped nets grounded
+       (``eco/revision.tcl``). On run 26's edits the view then read
+       -15.4 ps after the first round, and the second round removed the
+       port-hold buffer on ``temporal_out_tready`` and swapped one OA211
+       to SLVT.
+     - run 27: the revision's view +9.8 ps on ``temporal_out_tready``,
+       sign-off +18.2 ps there; SIGNOFF PASS (29 passed), worst setup
+       +8.1 ps at SS on a base path (``runs/27_revision_view.rst``).

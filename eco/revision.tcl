@@ -201,9 +201,9 @@ foreach net [$block getNets] {
 
 # The repair times every net that it changes from its placement, and the
 # base's extraction is lost for it even where the wire stays. On run 26
-# the repair's nine VT swaps and one sizing on the write-back port's ready
+# the repair's eight VT swaps and one sizing on the write-back port's ready
 # tree left its 70-load net20967 with a placement estimate (41.95 fF
-# against 40.86 fF extracted, and 35 ps less delay to and through the OA211
+# against 40.86 fF extracted, and 41 ps less delay to and through the OA211
 # on sign-off's worst path), and its view of the 262 endpoints behind
 # temporal_out_tready differed from sign-off's on the routed revision by
 # -29 to +21 ps: the repair stopped at +6.2 ps while sign-off read

@@ -58,7 +58,8 @@ reworked scan-enable tree, clock rule and ECO route (first row, the flow's
 own figures at global route), then through the timing ECO and timed by
 the whole sign-off (second row, DRC from the deck). Its third row is the
 I/O revision built on that database, timed by the revision's whole
-sign-off.
+sign-off. Run 27 is that revision built again with the repair judged on
+the base's extraction, timed by its whole sign-off.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -97,4 +98,5 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 26  5f13cbe, 4 lanes      global rt.  +14.6      0            +10.0     0                  -       not read
 26  5f13cbe, 4 lanes      routed, ECO +8.4       0            +1.9      0                  0       14,337
 26  5f13cbe, 4 lanes      revision    -11.8      -98.1        +3.3      0                  0       14,353
+27  5f13cbe, 4 lanes      revision    +8.1       0            +3.3      0                  0       14,353
 === ===================== =========== ========== ============ ========= ================== ======= =============
