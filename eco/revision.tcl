@@ -672,8 +672,14 @@ foreach name [array names before_master] {
         incr fill_start
     }
 }
-puts [format "REVISION cells: %d added, %d resized, %d VT swaps in place, %d moved; fillers %d removed, %d added" \
-          $added $resized $swapped $moved $removed_fill $added_fill]
+set removed 0
+foreach name [array names before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts [format "REVISION cells: %d added, %d removed, %d resized, %d VT swaps in place, %d moved; fillers %d removed, %d added" \
+          $added [expr {$removed - $removed_fill}] $resized $swapped $moved $removed_fill $added_fill]
 puts [format "REVISION %.2f%% of %d instances added or moved, %.2f%% with fillers; %.2f%% of %d without fill" \
           [expr {100.0 * ($added + $moved) / $start}] $start \
           [expr {100.0 * ($added + $moved + $added_fill) / $start}] \
