@@ -90,8 +90,11 @@ one sizing). The second round, on the base's extraction, removed the
 global-route step's port-hold buffer on ``temporal_out_tready``
 (``port_hold_temporal_out_tready_grt128374``, whose delay the pin buffer
 and its wire now give) and swapped the OA211 ``_1500_`` to SLVT. The
-counts line of the session does not count removed cells: sign-off's
-``frozen`` gives 132 added, 1 removed, 10 resized and 0 moved. The worst
+counts line of the session did not count removed cells: sign-off's
+``frozen`` gives 132 added, 1 removed, 10 resized and 0 moved. Commit
+``2792d11`` adds the removed cells to that line; its edit session on run
+26's base, run in a scratch variant, made the same edits and printed
+``132 added, 1 removed, 1 resized, 9 VT swaps in place, 0 moved``. The worst
 path of 8.6 ps is the base's ``l2_ready`` path.
 
 .. image:: 27_revision.png
