@@ -143,7 +143,39 @@ extracted).
    PORT SPREAD PASS clk corner=fast spread=17.7 ps limit=44.4 ps mean=336.7 ps insertion=295.9/335.6/372.5 ps
    SCAN SHIFT PASS chains=16 longest=856 flops=12948
 
-6. Not checked
+6. Release targets on runs 26 and 27
+====================================
+
+``make release NUM_CORES=12`` was then run in the same clone on commit
+``acc0abe``, with the base and the revision built (so the flow and the
+revision's build did nothing), to try the side-by-side sign-off and the
+release targets before a release build depends on them. It ended with
+status 0 after 5,667 s, with the steps of the following table; its peak
+of 18.6 GB is that of make's own process tree as ``time`` counts it, not
+of the machine.
+
+====================================== ============= ===========================================
+Step                                   Time          Result
+====================================== ============= ===========================================
+Base sign-off (8 threads), beside:     25.4 min      SIGNOFF PASS, 28 passed
+routing and drc before the ECO (4),    36.4 min      2 passed (SIGNOFF PARTIAL, as ``--only``)
+own scripts on the placed and final    within the    macros, grid, legal placement, floorplan
+databases (3)                          36.4 min      targets, SLVT 0.3% and 1.5%, port spread,
+                                                     scan shift and four-state check: each pass
+Revision sign-off, beside its scripts  18.2 min      SIGNOFF PASS, 29 passed; scripts pass
+Base release run (10), beside          20.3 min      SIGNOFF PASS, 29 passed (``record`` among
+``make handoff``                       9.2 min       them); 36 views read back, each VIEWS PASS
+Revision release run                   17.9 min      SIGNOFF PASS, 30 passed
+====================================== ============= ===========================================
+
+The base's sign-off wrote the same figures as run 26's (setup +8.4 ps at
+SS, hold +1.9 ps at FF, 106,093 cells, drop 1.66%), and the revision's the
+same as section 4. With the flow's stages of run 26 (3 h 2 min to the
+final database) and the revision's build of this run (51 min), a release
+build with ``make release`` is estimated at about 5 h 30 min on twelve
+threads; it has not been made.
+
+7. Not checked
 ==============
 
 * This is a revision of run 26's staged base, not a release build; release
