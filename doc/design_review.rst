@@ -477,7 +477,9 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - a dry run of the route session on run 25's edits: 68 nets, both of
        run 24's pins among them. Run 26's ECO: 82 such nets rerouted with the
        137 that the edits opened, 0 markers after four passes, no stop.
-       The replay of ``tests/eco_retry`` has not been run.
+       ``tests/eco_retry`` on run 25's edits with the check off: attempt 1
+       stopped with DRT-1231 on run 24's two pins, and the retry routed
+       with 0 markers (``ECO RETRY PASS``, 4,058 s).
    * - DR-38
      - The top part's rule drew M6 at double width (64 nm), an even
        multiple of the 32 nm width, which the deck forbids (M6.W.3). Only
