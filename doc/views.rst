@@ -138,6 +138,36 @@ SDC                 OpenSTA          read on the netlist without warning, netlis
                                      the func mode
 =================== ================ ===============================================================
 
+Run 28 (release 1.0.1)
+======================
+
+``make handoff`` was run in the release build of run 28
+(``runs/28_release.rst``), on two threads a session beside the base's
+release run, and every read-back passed. The results are given in the
+following table.
+
+========================= =============================== ===============================
+View                      Base                            Revision
+========================= =============================== ===============================
+``geoduck_res.odb``       313,369 instances, 108,781      313,668 instances, 108,912
+                          nets, all routed                nets, all routed
+``geoduck_res.gds``       258 cells, 43 layers            258 cells, 43 layers
+``geoduck_res.lef``       775 pins at their positions     775 pins at their positions
+``geoduck_res_slow.lib``  clock to ``l1_valid`` 657.1 to  clock to ``l1_valid`` 655.9 to
+                          668.2 ps                        667.0 ps
+``geoduck_res_fast.lib``  clock to ``l1_valid`` 405.0 to  clock to ``l1_valid`` 403.8 to
+                          406.3 ps                        405.1 ps
+``geoduck_res_slow.spef`` setup 8.6 ps, hold 22.1 ps      setup 8.9 ps, hold 22.2 ps
+``geoduck_res_fast.spef`` setup 198.7 ps, hold 1.9 ps     setup 193.8 ps, hold 3.3 ps
+``geoduck_res_func.sdc``  197 coefficient budgets at      197 coefficient budgets at
+                          355 ps                          470 ps
+``geoduck_res_shift.sdc`` read without warning            read without warning
+========================= =============================== ===============================
+
+The SPEF read-backs' slacks come from the views' own extraction and the
+func view's SDC in OpenSTA; they are reported and not judged, and lie
+within 1.2 ps of run 28's sign-off figures.
+
 Run 24
 ======
 

@@ -59,7 +59,10 @@ own figures at global route), then through the timing ECO and timed by
 the whole sign-off (second row, DRC from the deck). Its third row is the
 I/O revision built on that database, timed by the revision's whole
 sign-off. Run 27 is that revision built again with the repair judged on
-the base's extraction, timed by its whole sign-off.
+the base's extraction, timed by its whole sign-off. Run 28 is ``make
+release`` of a clean clone, the build of release 1.0.1, whose base (first
+row) and revision (second row) equal the final databases of runs 26 and
+27 byte for byte, timed by their whole sign-offs.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -99,4 +102,6 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 26  5f13cbe, 4 lanes      routed, ECO +8.4       0            +1.9      0                  0       14,337
 26  5f13cbe, 4 lanes      revision    -11.8      -98.1        +3.3      0                  0       14,353
 27  5f13cbe, 4 lanes      revision    +8.1       0            +3.3      0                  0       14,353
+28  5f13cbe, 4 lanes      routed, ECO +8.4       0            +1.9      0                  0       14,337
+28  5f13cbe, 4 lanes      revision    +8.1       0            +3.3      0                  0       14,353
 === ===================== =========== ========== ============ ========= ================== ======= =============
