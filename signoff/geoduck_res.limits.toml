@@ -13,10 +13,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The static drop assumes 3 mW per fakeram_256x128, 2 mW per
-# fakeram7_64x256 and 1.5 mW per other macro. The kit's SRAM views
-# already charge 1.345 pJ per clock edge, about 3.0 mW a macro at
-# 1.125 GHz with the clock ungated, so no macro power is added.
+# Static drop basis: 3 mW per fakeram_256x128, 2 mW per fakeram7_64x256
+# and 1.5 mW per other macro. With the SRAM clocks gated the views
+# charge less, so each macro gets this power on top of its own, and
+# power_mw is the drop's basis, not the block's power
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 2.0, fakeram_256x64 = 1.5, fakeram7_128x64 = 1.5 }
 
 [[timing.clock]]
 name = ["clk"]
@@ -92,3 +94,10 @@ max = 8
 figure = "die_area_um2"
 min = 79000
 max = 79500
+
+# Block power on the workload at TT, without the drop basis's added
+# macro power
+[[goal]]
+figure = "workload_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 60
