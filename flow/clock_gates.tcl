@@ -20,7 +20,8 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock gate, if any, above a register clock pin
+# Clock gate, if any, above a register clock pin, by its database name,
+# which keeps the escapes of names from generate loops
 proc gate_above {pin} {
     set net [get_nets -of_objects $pin]
     for {set depth 0} {$depth < 24} {incr depth} {
@@ -30,7 +31,7 @@ proc gate_above {pin} {
         }
         set cell [get_cells -of_objects $driver]
         if {[string match ICG* [get_property $cell ref_name]]} {
-            return [get_full_name $cell]
+            return [[sta::sta_to_db_inst $cell] getName]
         }
         set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
         set net [get_nets -of_objects $input]

@@ -231,13 +231,14 @@ foreach net [$top_block getNets] {
 }
 
 # The builder is given the taps, the gated nets and reg_clk as roots.
-# Without the list it would buffer the spine and the tree again.
+# Without the list it would buffer the spine and the tree again. The SRAM
+# gates, off the tree until cts_post.tcl, are left out.
 set roots {}
 foreach tap $clock_taps {
     lappend roots [lindex $tap 0]
 }
 foreach inst [$top_block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated ne "NULL"} {
             lappend roots [$gated getName]

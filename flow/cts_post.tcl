@@ -38,43 +38,48 @@ proc tree_nets {root} {
     return $nets
 }
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
-# tree net within 80 um whose arrival, plus the wire at 0.2 ps a micron and
-# about 20 ps of the buffer, comes nearest the register target of the taps.
-# Hung on the nearest leaf directly, pins 30 to 50 um from the leaf's
-# driver reached 117 ps of slew at TT and arrived up to 85 ps late at SS.
-set sram_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# Each SRAM clock gate becomes an ICGx8DC, which drives the macro's 25 fF
+# clock pin alone in 48 ps with 49 ps of slew at SS by its Liberty tables,
+# where the wrapper's ICGx1 and a BUFx4f take about 82 ps and 75 ps. The
+# gate is placed beside the pin and hung on the tree net within 80 um whose
+# arrival, plus the wire at 0.2 ps a micron and the gate's delay, comes
+# nearest the register target of the taps. The taps' pad chains of BUFx2
+# are left out, because a long stub on one slows the whole tap behind it.
+# The offset from the net's driver to the pin is then measured on each
+# macro, and every gate is hung again twice with its own figure.
+set sram_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 if {$sram_master eq "NULL"} {
-    error "BUFx4f_ASAP7_75t_L not found"
+    error "ICGx8DC_ASAP7_75t_R not found"
 }
 set dbu    [$block getDbUnitsPerMicron]
 set target [lindex $::clock_balance_target 0]
 estimate_parasitics -placement
-array set sram_nets {}
-set sram_index 0
-foreach entry $sram_clocks {
-    lassign $entry name root_name
-    set root [$block findNet $root_name]
-    if {$root eq "NULL"} {
-        error "clock net $root_name of $name is gone after the tree"
-    }
-    if {![info exists sram_nets($root_name)]} {
-        set sram_nets($root_name) [tree_nets $root]
-    }
-    set inst [$block findInst $name]
-    set pin  [$inst findITerm clk]
-    set box  [$pin getBBox]
-    set x    [$box xMin]
-    set y    [$box yMin]
-    set best ""
-    foreach net $sram_nets($root_name) {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
+
+# Driver of a net, or the empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
-        if {$driver eq ""} {
+    }
+    return ""
+}
+
+# Tree net of one SRAM gate at x y, for an offset from the net's driver to
+# the macro's pin at a distance of reach um; returns {net arrival distance}
+proc sram_tree_net {block root_name x y offset reach target} {
+    set dbu [$block getDbUnitsPerMicron]
+    if {![info exists ::sram_nets($root_name)]} {
+        set root [$block findNet $root_name]
+        if {$root eq "NULL"} {
+            error "clock net $root_name is gone after the tree"
+        }
+        set ::sram_nets($root_name) [tree_nets $root]
+    }
+    set best ""
+    foreach net $::sram_nets($root_name) {
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match *_pad_* [$driver getName]]} {
             continue
         }
         lassign [$driver getLocation] driver_x driver_y
@@ -83,33 +88,81 @@ foreach entry $sram_clocks {
             continue
         }
         set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-        set error [expr {abs($arrival + 0.2 * $distance + 20.0 - $target) + 0.05 * $distance}]
+        set error [expr {abs($arrival + $offset + 0.2 * ($distance - $reach) - $target) + 0.05 * $distance}]
         if {$best eq "" || $error < [lindex $best 1]} {
             set best [list $net $error $arrival $distance]
         }
     }
     if {$best eq ""} {
-        error "no tree net within 80 um of the clock pin of $name"
+        error "no tree net within 80 um of $x $y"
     }
-    lassign $best net error arrival distance
+    return [list [lindex $best 0] [lindex $best 2] [lindex $best 3]]
+}
 
-    set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_index]
-    set output [odb::dbNet_create $block clock_sram_${sram_index}_net]
-    $output setSigType CLOCK
-    set macro_box [$inst getBBox]
-    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set buffer_x [expr {[$macro_box xMin] - [$sram_master getWidth] - $dbu}]
-    } else {
-        set buffer_x [expr {[$macro_box xMax] + $dbu}]
+array unset ::sram_nets
+array set ::sram_nets {}
+set sram_hung {}
+foreach entry $sram_clocks {
+    lassign $entry name gate_name root_name
+    set inst  [$block findInst $name]
+    set gate  [$block findInst $gate_name]
+    set pin   [$inst findITerm clk]
+    set box   [$pin getBBox]
+    set y     [$box yMin]
+
+    [$gate findITerm CLK] disconnect
+    if {![$gate swapMaster $sram_master]} {
+        error "clock gate $gate_name cannot take [$sram_master getName]"
     }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $pin connect $output
-    incr sram_index
-    puts [format "CTS %-48s on %-32s %6.1f ps  %5.1f um from its driver" $name [$net getName] \
-        $arrival $distance]
+    [$pin getNet] setSigType CLOCK
+    set macro_box [$inst getBBox]
+    if {[$box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set gate_x [expr {[$macro_box xMin] - [$sram_master getWidth] - $dbu}]
+    } else {
+        set gate_x [expr {[$macro_box xMax] + $dbu}]
+    }
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+
+    lassign [sram_tree_net $block $root_name $gate_x $y 48.0 0.0 $target] net arrival distance
+    [$gate findITerm CLK] connect $net
+    lappend sram_hung [list $name $gate_name $root_name $gate_x $y]
+}
+
+# Offset from the driver to the pin measured, and each gate hung again
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set moves {}
+    foreach entry $sram_hung {
+        lassign $entry name gate_name root_name gate_x gate_y
+        set clock  [[$block findInst $gate_name] findITerm CLK]
+        set net    [$clock getNet]
+        set driver [net_driver $net]
+        lassign [$driver getLocation] driver_x driver_y
+        set reach  [expr {double(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / $dbu}]
+        set at_pin [get_property [get_pins $name/clk] arrival_max_rise]
+        set offset [expr {$at_pin - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]
+        lassign [sram_tree_net $block $root_name $gate_x $gate_y $offset $reach $target] new_net arrival distance
+        lappend moves [list $clock $net $new_net]
+        puts [format "CTS round %d %-48s pin %6.1f ps, offset %5.1f ps, on %-32s %6.1f ps %5.1f um" \
+            $round $name $at_pin $offset [$new_net getName] $arrival $distance]
+    }
+    foreach move $moves {
+        lassign $move clock net new_net
+        if {$new_net ne $net} {
+            $clock disconnect
+            $clock connect $new_net
+        }
+    }
+}
+
+# SRAM clock arrivals against the register target
+estimate_parasitics -placement
+foreach entry $sram_hung {
+    set name [lindex $entry 0]
+    puts [format "CTS %-48s clock pin at %6.1f ps, slew %5.1f ps, register target %6.1f ps" \
+        $name [get_property [get_pins $name/clk] arrival_max_rise] \
+        [get_property [get_pins $name/clk] slew_max] $target]
 }
 
 # Taps again, since the gates and SRAM buffers load the nets that they join

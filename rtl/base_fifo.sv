@@ -6,6 +6,7 @@
 module base_fifo (
     input  logic          clk,
     input  logic          reset,
+    input  logic          scan_en,
 
     input  logic [63:0]   base_tdata,
     input  logic          base_tvalid,
@@ -98,6 +99,7 @@ module base_fifo (
 
         sram_128x64 u_bank (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (bank_write | bank_read),
             .write      (bank_write),
             .address    (bank_write ? write_pointer[7:1] : read_pointer[7:1]),

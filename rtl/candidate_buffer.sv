@@ -6,6 +6,7 @@
 module candidate_buffer (
     input  logic          clk,
     input  logic          reset,
+    input  logic          scan_en,
 
     // Write from the L-2 stage
     input  logic          write_valid,
@@ -49,13 +50,20 @@ module candidate_buffer (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_valid) begin
-            last_q          <= write_last;
-            write_bank_q    <= {write_parity, write_index[6]};
-            write_address_q <= write_index[5:0];
-            write_word_q    <= write_word;
-        end
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        last_q          <= write_last;
+        write_bank_q    <= {write_parity, write_index[6]};
+        write_address_q <= write_index[5:0];
+        write_word_q    <= write_word;
     end
 
     // Macros
@@ -84,6 +92,7 @@ module candidate_buffer (
 
         sram_64x256 u_cand (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (bank_write | bank_read),
             .write      (bank_write),
             .address    (bank_write ? write_address_q : read_index[5:0]),

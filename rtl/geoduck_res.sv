@@ -125,6 +125,7 @@ module geoduck_res #(
     register_block u_registers (
         .clk                  (clk),
         .core_reset           (core_reset),
+        .scan_en              (scan_en),
         .reg_clk              (reg_clk),
         .reg_reset            (reg_reset),
         .reg_req              (reg_req),

@@ -6,6 +6,7 @@
 module l1_output (
     input  logic          clk,
     input  logic          reset,
+    input  logic          scan_en,
 
     input  logic          level_valid,
     input  logic [63:0]   level_data,
@@ -28,7 +29,7 @@ module l1_output (
     // Buffer
     // ----------------------------------------------------------------------
 
-    logic [DEPTH-1:0][64:0] entry;
+    logic [64:0]            entry [DEPTH];
     logic [1:0]             write_pointer;
     logic [1:0]             read_pointer;
     logic [2:0]             count;
@@ -53,10 +54,23 @@ module l1_output (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (level_valid) begin
-            entry[write_pointer] <= {level_last, level_data};
+    // One clock gate an entry
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        logic        entry_clk;
+        logic [64:0] value;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (level_valid & (write_pointer == 2'(e))),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            value <= {level_last, level_data};
         end
+
+        assign entry[e] = value;
     end
 
     // ----------------------------------------------------------------------

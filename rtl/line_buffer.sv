@@ -6,6 +6,7 @@
 module line_buffer (
     input  logic               clk,
     input  logic               reset,
+    input  logic               scan_en,
 
     // Block four cycles ahead of its reconstruction
     input  logic               lookahead_valid,
@@ -37,24 +38,29 @@ module line_buffer (
     // ----------------------------------------------------------------------
 
     logic       read;
+    logic       read_next;
     logic [8:0] read_word;
+    logic [8:0] read_word_next;
     logic [1:0] read_lanes;
     logic       landing;
     logic       arrival;
+
+    assign read_next      = lookahead_valid
+                          & (lookahead_row == 4'd1)
+                          & ~context_first_row[lookahead_parity]
+                          & ~((lookahead_column == 4'd8) & context_last_column[lookahead_parity]);
+    assign read_word_next = {context_column[lookahead_parity], 1'b0} + 9'(lookahead_column[3:2]);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             read <= 1'b0;
         end else begin
-            read <= lookahead_valid
-                  & (lookahead_row == 4'd1)
-                  & ~context_first_row[lookahead_parity]
-                  & ~((lookahead_column == 4'd8) & context_last_column[lookahead_parity]);
+            read <= read_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        read_word  <= {context_column[lookahead_parity], 1'b0} + 9'(lookahead_column[3:2]);
+        read_word  <= read_word_next;
         read_lanes <= lookahead_column[1:0];
     end
 
@@ -73,29 +79,40 @@ module line_buffer (
     // ----------------------------------------------------------------------
 
     logic [1:0][7:0][9:0] gather;
+    logic                 gather_clk;
     logic                 write;
+    logic                 write_next;
     logic [8:0]           write_word;
+    logic [8:0]           write_word_next;
 
-    always_ff @(posedge clk) begin
-        if (recon_valid & (recon_row == 4'd7) & ~recon_column[3]) begin
-            gather[0][{recon_column[1:0], 1'b0}] <= recon[0];
-            gather[0][{recon_column[1:0], 1'b1}] <= recon[1];
-            gather[1][{recon_column[1:0], 1'b0}] <= recon[2];
-            gather[1][{recon_column[1:0], 1'b1}] <= recon[3];
-        end
+    clock_gate u_gather_gate (
+        .clk         (clk),
+        .enable      (recon_valid & (recon_row == 4'd7) & ~recon_column[3]),
+        .test_enable (scan_en),
+        .gated_clk   (gather_clk)
+    );
+
+    always_ff @(posedge gather_clk) begin
+        gather[0][{recon_column[1:0], 1'b0}] <= recon[0];
+        gather[0][{recon_column[1:0], 1'b1}] <= recon[1];
+        gather[1][{recon_column[1:0], 1'b0}] <= recon[2];
+        gather[1][{recon_column[1:0], 1'b1}] <= recon[3];
     end
+
+    assign write_next      = recon_valid & (recon_row == 4'd7) & ~recon_column[3]
+                           & (recon_column[1:0] == 2'd3);
+    assign write_word_next = {context_column[recon_parity], 1'b0} + 9'(recon_column[2]);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             write <= 1'b0;
         end else begin
-            write <= recon_valid & (recon_row == 4'd7) & ~recon_column[3]
-                   & (recon_column[1:0] == 2'd3);
+            write <= write_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        write_word <= {context_column[recon_parity], 1'b0} + 9'(recon_column[2]);
+        write_word <= write_word_next;
     end
 
     // ----------------------------------------------------------------------
@@ -117,6 +134,7 @@ module line_buffer (
     for (genvar b = 0; b < 8; b++) begin : g_bank
         logic            bank_write;
         logic            bank_read;
+        logic            bank_enable;
         logic            bank_pending;
         logic [1:0]      bank_lanes;
         logic [1:0][9:0] landed;
@@ -130,9 +148,25 @@ module line_buffer (
             assign write_data[16*n +: 16] = {6'd0, gather[b % 2][n]};
         end
 
+        // The access enable is registered beside the bank's clock gate, from
+        // the same terms as read, write and their words, because the gate
+        // checks it about 70 ps ahead of the macro's clock pin.
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                bank_enable <= 1'b0;
+            end else begin
+                bank_enable <= (write_next & (write_word_next[1:0] == b[2:1]))
+                             | (read_next & (read_word_next[1:0] == b[2:1]));
+            end
+        end
+
+        assert property (@(posedge clk) disable iff (reset)
+            bank_enable == (bank_write | bank_read));
+
         sram_256x128 u_bank (
             .clk        (clk),
-            .enable     (bank_write | bank_read),
+            .scan_en    (scan_en),
+            .enable     (bank_enable),
             .write      (bank_write),
             .address    ({1'b0, bank_write ? write_word[8:2] : read_word[8:2]}),
             .write_data (write_data),
@@ -174,10 +208,17 @@ module line_buffer (
     assign row_minus_2 = bank_landing[0] | bank_landing[2] | bank_landing[4] | bank_landing[6];
     assign row_minus_1 = bank_landing[1] | bank_landing[3] | bank_landing[5] | bank_landing[7];
 
-    always_ff @(posedge clk) begin
-        if (arrival) begin
-            above <= {row_minus_1, row_minus_2};
-        end
+    logic above_clk;
+
+    clock_gate u_above_gate (
+        .clk         (clk),
+        .enable      (arrival),
+        .test_enable (scan_en),
+        .gated_clk   (above_clk)
+    );
+
+    always_ff @(posedge above_clk) begin
+        above <= {row_minus_1, row_minus_2};
     end
 
 endmodule

@@ -6,6 +6,7 @@
 module register_block (
     input  logic        clk,
     input  logic        core_reset,
+    input  logic        scan_en,
     input  logic        reg_clk,
     input  logic        reg_reset,
 
@@ -78,6 +79,7 @@ module register_block (
     register_file u_file (
         .clk                  (clk),
         .reset                (core_reset_q),
+        .scan_en              (scan_en),
         .request              (request),
         .hold_write           (hold_write),
         .hold_address         (hold_address),

@@ -6,6 +6,7 @@
 module register_file (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
 
     // Crossing from reg_clk
     input  logic        request,
@@ -107,10 +108,17 @@ module register_file (
 
     // No reset, so that a read taken just before a clk-domain reset is
     // still returned intact while the reset is applied.
-    always_ff @(posedge clk) begin
-        if (access & ~hold_write) begin
-            read_hold <= read_value;
-        end
+    logic read_hold_clk;
+
+    clock_gate u_read_hold_gate (
+        .clk         (clk),
+        .enable      (access & ~hold_write),
+        .test_enable (scan_en),
+        .gated_clk   (read_hold_clk)
+    );
+
+    always_ff @(posedge read_hold_clk) begin
+        read_hold <= read_value;
     end
 
     // --------------------------------------------------------------------------
@@ -137,68 +145,133 @@ module register_file (
     // Control and quantizer registers
     // --------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
+    // Each gate also opens on reset, because the registers behind it reset
+    // synchronously and would otherwise see no clock edge while it is held
+    logic ctrl_clk;
+
+    clock_gate u_ctrl_gate (
+        .clk         (clk),
+        .enable      (reset | (write & (hold_address == ADDRESS_CTRL))),
+        .test_enable (scan_en),
+        .gated_clk   (ctrl_clk)
+    );
+
+    always_ff @(posedge ctrl_clk) begin
         if (reset) begin
             ctrl_enable        <= 1'b0;
             ctrl_force_refresh <= 1'b0;
-        end else if (write && hold_address == ADDRESS_CTRL) begin
+        end else begin
             ctrl_enable        <= hold_write_data[0];
             ctrl_force_refresh <= hold_write_data[1];
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic luma_size_clk;
+
+    clock_gate u_luma_size_gate (
+        .clk         (clk),
+        .enable      (reset | (write & (hold_address == ADDRESS_LUMA_SIZE))),
+        .test_enable (scan_en),
+        .gated_clk   (luma_size_clk)
+    );
+
+    always_ff @(posedge luma_size_clk) begin
         if (reset) begin
             luma_width  <= 8'd240;
             luma_height <= 11'd1080;
-        end else if (write && hold_address == ADDRESS_LUMA_SIZE) begin
+        end else begin
             luma_width  <= hold_write_data[12:5];
             luma_height <= hold_write_data[28:18];
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic chroma_size_clk;
+
+    clock_gate u_chroma_size_gate (
+        .clk         (clk),
+        .enable      (reset | (write & (hold_address == ADDRESS_CHROMA_SIZE))),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_size_clk)
+    );
+
+    always_ff @(posedge chroma_size_clk) begin
         if (reset) begin
             chroma_width  <= 8'd120;
             chroma_height <= 11'd540;
-        end else if (write && hold_address == ADDRESS_CHROMA_SIZE) begin
+        end else begin
             chroma_width  <= hold_write_data[12:5];
             chroma_height <= hold_write_data[28:18];
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic l1_quant_clk;
+
+    clock_gate u_l1_quant_gate (
+        .clk         (clk),
+        .enable      (reset | (write & (hold_address == ADDRESS_L1_QUANT))),
+        .test_enable (scan_en),
+        .gated_clk   (l1_quant_clk)
+    );
+
+    always_ff @(posedge l1_quant_clk) begin
         if (reset) begin
             l1_recip <= 16'h1000;
             l1_round <= 16'h4000;
-        end else if (write && hold_address == ADDRESS_L1_QUANT) begin
+        end else begin
             l1_recip <= hold_write_data[15:0];
             l1_round <= hold_write_data[31:16];
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic l1_step_clk;
+
+    clock_gate u_l1_step_gate (
+        .clk         (clk),
+        .enable      (reset | (write & (hold_address == ADDRESS_L1_STEP))),
+        .test_enable (scan_en),
+        .gated_clk   (l1_step_clk)
+    );
+
+    always_ff @(posedge l1_step_clk) begin
         if (reset) begin
             l1_step <= 16'h0010;
-        end else if (write && hold_address == ADDRESS_L1_STEP) begin
+        end else begin
             l1_step <= hold_write_data[15:0];
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic l2_quant_clk;
+
+    clock_gate u_l2_quant_gate (
+        .clk         (clk),
+        .enable      (reset | (write & (hold_address == ADDRESS_L2_QUANT))),
+        .test_enable (scan_en),
+        .gated_clk   (l2_quant_clk)
+    );
+
+    always_ff @(posedge l2_quant_clk) begin
         if (reset) begin
             l2_recip <= 16'h1000;
             l2_round <= 16'h4000;
-        end else if (write && hold_address == ADDRESS_L2_QUANT) begin
+        end else begin
             l2_recip <= hold_write_data[15:0];
             l2_round <= hold_write_data[31:16];
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic l2_step_clk;
+
+    clock_gate u_l2_step_gate (
+        .clk         (clk),
+        .enable      (reset | (write & (hold_address == ADDRESS_L2_STEP))),
+        .test_enable (scan_en),
+        .gated_clk   (l2_step_clk)
+    );
+
+    always_ff @(posedge l2_step_clk) begin
         if (reset) begin
             l2_step <= 16'h0010;
-        end else if (write && hold_address == ADDRESS_L2_STEP) begin
+        end else begin
             l2_step <= hold_write_data[15:0];
         end
     end
@@ -224,18 +297,36 @@ module register_file (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic tile_count_clk;
+
+    clock_gate u_tile_count_gate (
+        .clk         (clk),
+        .enable      (reset | tile_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (tile_count_clk)
+    );
+
+    always_ff @(posedge tile_count_clk) begin
         if (reset) begin
             tile_count <= '0;
-        end else if (tile_done_q) begin
+        end else begin
             tile_count <= tile_count + 32'd1;
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic refresh_count_clk;
+
+    clock_gate u_refresh_count_gate (
+        .clk         (clk),
+        .enable      (reset | tile_done_refresh_q),
+        .test_enable (scan_en),
+        .gated_clk   (refresh_count_clk)
+    );
+
+    always_ff @(posedge refresh_count_clk) begin
         if (reset) begin
             refresh_count <= '0;
-        end else if (tile_done_refresh_q) begin
+        end else begin
             refresh_count <= refresh_count + 32'd1;
         end
     end

@@ -67,6 +67,7 @@ module residual_back #(
     temporal_staging u_staging (
         .clk                (clk),
         .reset              (reset_q),
+        .scan_en            (scan_en),
         .temporal_in_tdata  (temporal_in_tdata),
         .temporal_in_tvalid (temporal_in_tvalid),
         .temporal_in_tready (temporal_in_tready),
@@ -155,6 +156,7 @@ module residual_back #(
     candidate_buffer u_candidates (
         .clk            (clk),
         .reset          (reset_q),
+        .scan_en        (scan_en),
         .write_valid    (candidate_valid),
         .write_last     (candidate_last),
         .write_parity   (candidate_parity),
@@ -258,6 +260,7 @@ module residual_back #(
     temporal_out_port u_temporal_out (
         .clk                 (clk),
         .reset               (reset_q),
+        .scan_en             (scan_en),
         .write_valid         (tout_write_valid),
         .write_parity        (tout_write_parity),
         .write_address       (tout_write_address),

@@ -223,6 +223,7 @@ module residual_front #(
     base_fifo u_base_fifo (
         .clk                (clk),
         .reset              (reset_q),
+        .scan_en            (scan_en),
         .base_tdata         (base_tdata),
         .base_tvalid        (base_tvalid),
         .base_tready        (base_tready),
@@ -241,6 +242,7 @@ module residual_front #(
     source_delay u_source_delay (
         .clk        (clk),
         .reset      (reset_q),
+        .scan_en    (scan_en),
         .write      (take & block_coded),
         .write_data (head_data),
         .room       (ring_room),
@@ -306,6 +308,7 @@ module residual_front #(
     l1_output u_l1_output (
         .clk         (clk),
         .reset       (reset_q),
+        .scan_en     (scan_en),
         .level_valid (level_valid),
         .level_data  (level_data),
         .level_last  (level_last),
@@ -326,6 +329,7 @@ module residual_front #(
     line_buffer u_line_buffer (
         .clk                 (clk),
         .reset               (reset_q),
+        .scan_en             (scan_en),
         .lookahead_valid     (lookahead_valid),
         .lookahead_parity    (lookahead_parity),
         .lookahead_row       (lookahead_row),

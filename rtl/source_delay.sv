@@ -6,6 +6,7 @@
 module source_delay (
     input  logic          clk,
     input  logic          reset,
+    input  logic          scan_en,
 
     input  logic          write,
     input  logic [127:0]  write_data,
@@ -37,20 +38,12 @@ module source_delay (
     logic        read_landing;
     logic [2:0]  prefetch_count;
 
-    // Upper 16 bits of each beat
-    logic [15:0] upper_ring [DEPTH];
-
-    always_ff @(posedge clk) begin
-        if (write) begin
-            upper_ring[write_pointer] <= packed_data[79:64];
-        end
-    end
-
     // Staged SRAM write, and one held write when the read took its bank
     logic        stage_valid;
     logic        stage_bank;
     logic [4:0]  stage_address;
     logic [63:0] stage_data;
+    logic [15:0] stage_upper;
     logic        hold_valid;
     logic        hold_bank;
     logic [4:0]  hold_address;
@@ -71,7 +64,31 @@ module source_delay (
             stage_bank    <= write_pointer[0];
             stage_address <= write_pointer[5:1];
             stage_data    <= packed_data[63:0];
+            stage_upper   <= packed_data[79:64];
         end
+    end
+
+    // Upper 16 bits of each beat, written from the stage with one clock gate
+    // an entry. An entry is read two cycles after its stage at the earliest,
+    // once the SRAM write has committed.
+    logic [15:0] upper_ring [DEPTH];
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_upper
+        logic        entry_clk;
+        logic [15:0] entry;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (stage_valid & ({stage_address, stage_bank} == 6'(e))),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry <= stage_upper;
+        end
+
+        assign upper_ring[e] = entry;
     end
 
     // Beats alternate between banks, so a held write never meets the next
@@ -131,6 +148,7 @@ module source_delay (
 
         sram_256x64 u_bank (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (hold_hit | stage_hit | read_hit),
             .write      (hold_hit | stage_hit),
             .address    ({3'd0, address}),

@@ -5,6 +5,7 @@
 
 module sram_256x128 (
     input  logic          clk,
+    input  logic          scan_en,
     input  logic          enable,
     input  logic          write,
     input  logic [7:0]    address,
@@ -12,9 +13,20 @@ module sram_256x128 (
     output logic [127:0]  read_data
 );
 
+    logic macro_clk;
+
+    // The macro is clocked only in access cycles, since its view charges
+    // every clock edge. Shift clocks it freely, as before.
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     // Read data is valid in the cycle after a read access and only then
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

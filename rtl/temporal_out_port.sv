@@ -6,6 +6,7 @@
 module temporal_out_port (
     input  logic          clk,
     input  logic          reset,
+    input  logic          scan_en,
 
     // TOUT word write
     input  logic          write_valid,
@@ -125,11 +126,18 @@ module temporal_out_port (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pending_q) begin
-            entry_q      <= read_data[pending_bank_q];
-            entry_last_q <= pending_last_q;
-        end
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (pending_q),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+        entry_q      <= read_data[pending_bank_q];
+        entry_last_q <= pending_last_q;
     end
 
     // Macros, TOUT0 for even tiles and TOUT1 for odd tiles
@@ -142,6 +150,7 @@ module temporal_out_port (
 
         sram_64x256 u_tout (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (bank_write | bank_read),
             .write      (bank_write),
             .address    (bank_write ? write_address : read_address_q[5:0]),

@@ -6,6 +6,7 @@
 module temporal_staging (
     input  logic          clk,
     input  logic          reset,
+    input  logic          scan_en,
 
     // Temporal in stream
     input  logic [127:0]  temporal_in_tdata,
@@ -119,10 +120,17 @@ module temporal_staging (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (beat_valid & ~odd_beat_q) begin
-            low_half_q <= clamped;
-        end
+    logic low_half_clk;
+
+    clock_gate u_low_half_gate (
+        .clk         (clk),
+        .enable      (beat_valid & ~odd_beat_q),
+        .test_enable (scan_en),
+        .gated_clk   (low_half_clk)
+    );
+
+    always_ff @(posedge low_half_clk) begin
+        low_half_q <= clamped;
     end
 
     assign tin_beats_written = {written_q, 1'b0};
@@ -198,6 +206,7 @@ module temporal_staging (
 
         sram_64x256 u_tin (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (bank_write | bank_read),
             .write      (bank_write),
             .address    (bank_address),
@@ -206,12 +215,23 @@ module temporal_staging (
         );
     end
 
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < 2; e++) begin
-            if (read_pending_q & (read_pending_bank_q == e[0])) begin
-                entry_q[e] <= read_data[e];
-            end
+    // Word entries, one clock gate each
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+        logic         entry_clk;
+        logic [255:0] word_q;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (read_pending_q & (read_pending_bank_q == e[0])),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            word_q <= read_data[e];
         end
+
+        assign entry_q[e] = word_q;
     end
 
     // Head beat register
