@@ -49,6 +49,22 @@ CHANGES = {
         ".enable      (|valid[8:3]),",
         ".enable      (|valid[8:4]),",
     ),
+    # Survivor 93: the gate of ring entry 16 opens on the stage index alone
+    "ring_gate": (
+        "source_delay.sv",
+        "for (genvar e = 0; e < DEPTH; e++) begin : g_upper",
+        "assign upper_ring[e] = entry;",
+        ".enable      (stage_valid & ({stage_address, stage_bank} == 6'(e))),",
+        ".enable      ((stage_valid | (6'(e) == 6'd16)) & ({stage_address, stage_bank} == 6'(e))),",
+    ),
+    # Fault: the gate of ring entry 16 always open
+    "ring_open": (
+        "source_delay.sv",
+        "for (genvar e = 0; e < DEPTH; e++) begin : g_upper",
+        "assign upper_ring[e] = entry;",
+        ".enable      (stage_valid & ({stage_address, stage_bank} == 6'(e))),",
+        ".enable      ((6'(e) == 6'd16) | (stage_valid & ({stage_address, stage_bank} == 6'(e)))),",
+    ),
     # Survivor 92: room of the source ring stuck at 1
     "room_stuck": (
         "source_delay.sv",

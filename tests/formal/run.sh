@@ -14,7 +14,7 @@ if [ "$1" = "--expect-fail" ]; then
     expect=fail
     shift
 fi
-proofs=${*:-"carry tags"}
+proofs=${*:-"carry tags ring"}
 status=0
 
 fail() {
@@ -48,6 +48,13 @@ for proof in $proofs; do
             rename="--rename l1_stage_changed"
             change=tags_enable
             fault=tags_late
+            ;;
+        ring)
+            tool=sby
+            file=source_delay.sv
+            rename="--rename source_delay_changed"
+            change=ring_gate
+            fault=ring_open
             ;;
         *)
             fail "$proof: no such proof"

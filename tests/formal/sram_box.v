@@ -6,6 +6,7 @@
 (* blackbox *)
 module sram_256x128 (
     input          clk,
+    input          scan_en,
     input          enable,
     input          write,
     input  [7:0]   address,
@@ -17,6 +18,7 @@ endmodule
 (* blackbox *)
 module sram_256x64 (
     input          clk,
+    input          scan_en,
     input          enable,
     input          write,
     input  [7:0]   address,

@@ -92,7 +92,7 @@ module tags_miter (
     );
 
     line_buffer gold_lines (
-        .clk, .reset, .context_column, .context_first_row, .context_last_column,
+        .clk, .reset, .scan_en, .context_column, .context_first_row, .context_last_column,
         .lookahead_valid  (gold_lookahead_valid),
         .lookahead_parity (gold_lookahead_parity),
         .lookahead_row    (gold_lookahead_row),
@@ -106,7 +106,7 @@ module tags_miter (
     );
 
     line_buffer gate_lines (
-        .clk, .reset, .context_column, .context_first_row, .context_last_column,
+        .clk, .reset, .scan_en, .context_column, .context_first_row, .context_last_column,
         .lookahead_valid  (gate_lookahead_valid),
         .lookahead_parity (gate_lookahead_parity),
         .lookahead_row    (gate_lookahead_row),
@@ -151,7 +151,12 @@ module tags_miter (
         if (!powered) assume (gold_lines.name == gate_lines.name); \
         if (valid) assert (gold_lines.name == gate_lines.name);
 
+    // Scan shift is left out, as in the testbench. It opens every clock
+    // gate, and the gather registers of line_buffer then load at each
+    // copy's reconstruction column, which the copies need not share while
+    // recon_valid is low.
     always_comb begin
+        assume (!scan_en);
         if (!powered) begin
             assume (!clk);
             assume (reset);
@@ -202,6 +207,13 @@ module tags_miter (
 
             assert (gold_lines.g_bank[b].bank_write == gate_lines.g_bank[b].bank_write);
             assert (gold_lines.g_bank[b].bank_read == gate_lines.g_bank[b].bank_read);
+            // The RTL checks bank_enable at clock edges only, which leaves
+            // it free in an induction step without an edge, so it is
+            // restated here for every step.
+            if (powered) begin
+                assert (gold_lines.g_bank[b].bank_enable
+                        == (gold_lines.g_bank[b].bank_write | gold_lines.g_bank[b].bank_read));
+            end
             if (gold_lines.g_bank[b].bank_write) begin
                 assert (gold_lines.write_word[8:2] == gate_lines.write_word[8:2]);
                 assert (gold_lines.g_bank[b].write_data == gate_lines.g_bank[b].write_data);
@@ -209,6 +221,7 @@ module tags_miter (
                 assert (gold_lines.read_word[8:2] == gate_lines.read_word[8:2]);
             end
 
+            `SAME_LINES(g_bank[b].bank_enable)
             `SAME_LINES(g_bank[b].bank_pending)
             `SAME_LINES_WHEN(g_bank[b].bank_lanes, gold_lines.g_bank[b].bank_pending)
             `SAME_LINES(g_bank[b].landed)
@@ -222,11 +235,6 @@ module tags_miter (
     // Every register is equal in both copies, apart from those that the
     // change lets load without a block, which are equal while a block needs
     // them
-    for (genvar n = 0; n < 2; n++) begin : g_quantize
-        always_comb begin
-        end
-    end
-
     for (genvar e = 0; e < 5; e++) begin : g_base_store
         always_comb begin
             `SAME(base_store[e])
@@ -279,6 +287,8 @@ module tags_miter (
         `SAME_LINES(arrival)
         `SAME_LINES(gather)
         `SAME_LINES(above)
+        `SAME_LINES(u_gather_gate.u_icg.enabled)
+        `SAME_LINES(u_above_gate.u_icg.enabled)
     end
 
 endmodule
