@@ -139,6 +139,14 @@ foreach inst [scan_enable_cells $block] {
 }
 puts "ECO $eco_enable_cells cells added on the scan-enable tree"
 
+# A slew buffer takes the far loads off a flop's output, which then drives
+# its scan neighbour faster: on run 30 the SI of low_half_q[13] went from
+# +46.7 ps extracted before the ECO to -9.0 ps after it at FF. The
+# endpoints are therefore judged once more, by placement estimates for the
+# changed nets.
+set eco_late_delays [endpoint_hold_round eco_slew $::env(GEODUCK_ECO_ENDPOINT_HOLD_MARGIN) 40]
+puts "ECO $eco_late_delays endpoint hold delays after the slew repair"
+
 # The repairs of the flow's timing are not run here: they would time every
 # net from its placement, which on run 21 read 16 ps better than the
 # extraction on the one hold miss, and setup meets at every corner.

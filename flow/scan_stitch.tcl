@@ -145,9 +145,34 @@ proc stitch_port_buffer {kind chain net} {
     return $buffered
 }
 
+# Flop clocked through a clock gate
+proc stitch_gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [stitch_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # Chains in bands along the block, with equal counts. Each chain runs east
 # through the lower half of its band and back west through the upper
 # half, so that both its ends lie near the scan ports on the west edge.
+# The flops at the two ends are port registers, which must lie within
+# 44.4 ps of the mean arrival, and a gated branch is balanced only to its
+# gate's net: on run 30 chain ends on source ring entries arrived 94.8 ps
+# after the mean at SS. The first and the last ungated flop of each chain
+# are therefore moved to its ends.
 foreach root [lsort [array names domain]] {
     lassign $ports($root) first chains
     set flops [lsort -real -index 2 $domain($root)]
@@ -163,6 +188,24 @@ foreach root [lsort [array names domain]] {
         set outward [lsort -real -index 1 [lrange $members 0 [expr {$half - 1}]]]
         set homeward [lsort -real -decreasing -index 1 [lrange $members $half end]]
         set members [concat $outward $homeward]
+        set head -1
+        set tail -1
+        for {set index 0} {$index < [llength $members]} {incr index} {
+            if {![stitch_gated [lindex $members $index 0]]} {
+                if {$head < 0} {
+                    set head $index
+                }
+                set tail $index
+            }
+        }
+        if {$head < 0 || $head == $tail} {
+            error "chain [expr {$first + $band}] has fewer than two ungated flops"
+        }
+        set head_member [lindex $members $head]
+        set tail_member [lindex $members $tail]
+        set members [lreplace $members $tail $tail]
+        set members [lreplace $members $head $head]
+        set members [concat [list $head_member] $members [list $tail_member]]
 
         set chain [expr {$first + $band}]
         set previous [[$stitch_block findBTerm "scan_in\[$chain\]"] getNet]
