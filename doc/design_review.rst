@@ -21,7 +21,8 @@ of the revised plan against the requirements and the first full pass
 (run 11). Their last column names the run that covers each, and says so
 where that run has not been made yet. DR-36 to DR-40 concern release 1.0
 and were fixed after it, and DR-41 a failure of run 26, the first build
-of those fixes.
+of those fixes. P-1 to P-4 came from a review of the power recovery of
+release 1.1 (plan, section Power) before its RTL was written.
 
 The findings are listed in the following table. Runs are the testbench runs
 of ``tb/README.rst``, named by their ``+test`` argument.
@@ -548,3 +549,61 @@ of ``tb/README.rst``, named by their ``+test`` argument.
      - run 27: the revision's view +9.8 ps on ``temporal_out_tready``,
        sign-off +18.2 ps there; SIGNOFF PASS (29 passed), worst setup
        +8.1 ps at SS on a base path (``runs/27_revision_view.rst``).
+   * - P-1
+     - The wrapper's ICGx1 driving a 25 fF fakeram clock pin gives about
+       228 ps of slew at TT (limit 60 ps) and 371 ps at SS, over the gate's
+       320 ps and the macro's 227 ps limits, with 190 ps of delay at SS. The
+       macro enable would then lose about 205 ps against the ``ce_in`` path
+       of release 1.0.1, whose worst slack is +8.4 ps.
+     - high
+     - The tree step makes each SRAM gate an ICGx8DC beside the pin, which
+       by its Liberty tables drives 25 fF in 48 ps with 49 ps of slew at
+       SS, against 82 ps and 75 ps for the ICGx1 and a BUFx4f. The worst
+       macro enable of run 28 had +54.9 ps at SS (line buffer banks, read
+       in a session of its own on run 28's final database with sign-off's
+       extraction), so
+       the line buffer registers each bank's enable beside its gate from
+       the same terms as its read, write and words (assertion in
+       ``rtl/line_buffer.sv``).
+     - run 30: SRAM clock-pin slew 40.5 to 41.5 ps at SS by the tree step's
+       estimate, sign-off's worst clock-pin slew 54.6 ps at TT, worst setup
+       +10.4 ps at SS on CAND3's gate enable (``runs/30_clock_gates.rst``)
+   * - P-2
+     - The clock step disconnects every SRAM clock pin before the tree
+       builder and hangs it again by walking buffer drivers of the
+       recorded net. With a gate in the wrapper that net is the gate's
+       output, the walk finds no buffer and the step stops, and the gates
+       stay on the builder's own gate tree about 300 ps ahead of the
+       registers.
+     - high
+     - ``flow/cts_pre.tcl`` takes each SRAM gate's clock pin off the tree
+       and leaves the macro on the gate's output. ``flow/cts_post.tcl``
+       places the gate beside the pin and hangs it on the tree net whose
+       arrival plus the gate's delay meets the register target, measured
+       and corrected twice, with the taps' pad chains left out. The tree
+       builder is not given the SRAM gates.
+     - run 30: SRAM clock pins 14 ps before to 30 ps after the register
+       target at SS by the tree step's estimate, and at most 48.3 ps (SS)
+       and 28.8 ps (FF) from the register mean on the final database
+       (``make check-routed``)
+   * - P-3
+     - The chain trace requires the SE pin of every ICG to come from
+       ``scan_en``. Twenty macro gates with SE tied low fail it, so the
+       scan shift check fails on both revisions.
+     - medium
+     - Every SRAM gate has its test enable on ``scan_en``, as every other
+       clock gate, so the macros are clocked in shift as in release 1.0.
+     - run 30: chain trace and shift simulation of the placed and final
+       netlists (``tests/scan/``)
+   * - P-4
+     - ``ctrl_enable`` and the quantizer registers load only on a register
+       write. With the write strobe alone as a gate's enable they see no
+       clock edge while reset is asserted, so after a core reset in mid
+       traffic ``ctrl_enable`` stays 1, and from power-up the registers
+       stay unknown.
+     - medium
+     - Each register group of ``register_file`` with a synchronous reset is
+       gated on its write or reset. The other gated groups have no reset.
+     - the locked reset cases (``core_reset``, ``reset_sweep``) in run 30's
+       sign-off ``bench``, and the four-state check (``tests/xcheck/``) on
+       run 30's RTL

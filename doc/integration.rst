@@ -235,12 +235,24 @@ both revisions. The top level must therefore land at the listed rows, and a
 bump array of the same pitch at another offset does not meet the
 requirement.
 
-The power at TT on the workload is 100.8 mW for the base and 100.9 mW for
-the revision, 63.6 mW of it in the SRAM macros, which are taken at the
-power of their views with an ungated clock (sign-off of run 25, equal to
-run 24's). The block's share of the drop at the listed landings is 1.66%
-of VDD in both revisions. The top level's budget for its own drop is what
-remains of its supply tolerance after that share.
+The power at TT on the workload of release 1.0.1 is 100.8 mW for the base
+and 100.9 mW for the revision, 63.6 mW of it in the SRAM macros, which are
+clocked on every edge there (sign-off of run 28). With the SRAM and
+register clocks gated, the base of run 30 draws 41.2 mW on the same
+workload, 10.0 mW of it in the macros (``workload_power_mw``, not signed
+off, ``runs/30_clock_gates.rst``). The block's power depends on the
+macros' enable duties, which follow the picture format: the line buffer is
+enabled on 0.3% of the cycles of the workload and the source ring on 31.5%.
+
+The static drop is analysed on a larger basis than the block's power: each
+macro carries the specification's assumed power (3 mW per 256x128, 2 mW
+per 64x256 and 1.5 mW per other macro, 46 mW in all) on top of its view's
+own. Sign-off's ``power_mw`` is that basis, 87.2 mW for run 30's base, and
+its drop at the listed landings is 1.25% of VDD and 1.12% of VSS. The drop
+figures of the table above were measured on run 25, on its basis of
+100.8 mW.
+The block's share of the drop is the VDD figure, and the top level's budget
+for its own drop is what remains of its supply tolerance after that share.
 
 Test
 ====

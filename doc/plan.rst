@@ -125,8 +125,9 @@ Memories
 ========
 
 All macros are the platform's single-port fakerams on ``clk``, each behind a
-wrapper. Their use is given in the following table, with the accesses of
-one full tile (162 cycles at 8 lanes).
+wrapper that gates the macro's clock with the access enable, which also
+drives ``ce_in``. Their use is given in the following table, with the
+accesses of one full tile (162 cycles at 8 lanes).
 
 ========== ================= ===== ================================================ ====================
 Name       Macro             Count Contents                                         Accesses a tile
@@ -236,8 +237,9 @@ Every flop except the synchronizer first stages is a scan flop. About 7,000
 flops were planned, and the first synthesis gave 14,287 at 8 lanes. At most
 1,000 a chain then needs 15 chains in the clk domain, so sixteen are
 provided: fifteen for clk and one for reg_clk. Clock gates are ICG cells
-behind ``clock_gate``, one for each register group, with the test enable on
-``scan_en``.
+behind ``clock_gate``, one for each register group and one in each SRAM
+wrapper, with the test enable on ``scan_en``, so that every register and
+macro is clocked in shift.
 
 The flops are swapped to SDFH cells after the floorplan and stitched after
 global placement by location. The clk flops are cut into fifteen bands of
@@ -378,10 +380,16 @@ Each clock gate is then hung on a net of its own tap, or on a net above
 the tap, whose arrival plus the gate's own branch comes nearest the mean
 register arrival. The gates of large groups go on level 2 or 3 of the top
 part (``engine_clk``, 1,531 registers with a branch of 216 ps), the small
-ones on the local trees. Each SRAM clock pin is driven by a BUFx4f in LVT
-beside the pin, fed from the tree net within 80 um whose arrival suits the
-register target. The taps are padded once more after that, because the
-gates and SRAM buffers load the nets that they join.
+ones on the local trees. Each SRAM clock pin is driven by its wrapper's
+gate, which the tree step makes an ICGx8DC and places beside the pin. By
+its Liberty tables it drives the 25 fF pin in 48 ps with 49 ps of slew at
+SS, where the ICGx1 and a BUFx4f take about 82 ps and 75 ps. The tree
+builder is not given these gates. Each is hung on the tree net within
+80 um whose arrival, plus the wire and the gate, comes nearest the
+register target, and then twice more with the offset from that net's
+driver to the pin as measured. The taps' pad chains are left out, since a
+long stub on a BUFx2 slows the whole tap behind it. The taps are padded
+once more after that, because the gates load the nets that they join.
 
 The register port clock ``reg_clk`` has 118 sinks at the west end, and its
 port registers lie within 1.2 ps of their mean against a limit of 250 ps,
@@ -468,6 +476,14 @@ kept a hold multiplexer in front of all of its 81 or 82 flops, driven by one
 tie cell: run 12's electrical report has 596 pins over the slew limit at SS,
 up to 0.56 ns, on these nets in the L-2 quantizers (142 loads each). The
 registers load on every clock edge of their gated clocks, as before.
+The freeze moved a third time, to commit ``d9bdf89``, which gates the
+clocks of the SRAM macros and of idle register groups (section Power).
+Its reason is run 28's power report: the kit's SRAM views charge every
+clock edge, so the 20 ungated macros drew 63.6 mW of the block's 100.8 mW
+on the workload, while the workload enables them on 0.3% to 31.5% of the
+cycles (run 29). The synthesized netlist of that commit fills 50.5% of the
+fixed core (run 30), within the floorplan step's 2 points of 52%, because
+the gated groups lose their load multiplexers.
 
 The zones
 run west to east in data-flow order, as given in the following table, with
@@ -496,22 +512,53 @@ Signal routing uses M1 to M7, and M8 and M9 carry power only.
 Power
 =====
 
-The macros are taken to draw 3 mW per 256x128, 2 mW per 64x256 and 1.5 mW
-per other macro, 46 mW in all, and the logic about 50 mW at the workload.
-The kit's SRAM views charge 1.345 pJ on each clock edge, about 3.0 mW a
-macro at 1.125 GHz, which is at or above each of those figures. The drop
-analysis therefore takes the views' own power and adds nothing for the
-macros. This holds only with the SRAM clocks ungated, and every SRAM clock
-pin hangs on the register tree with no clock gate ahead of it. The static
-drop is held to 2% of the supply on each rail, which at 0.7 V is 14 mV.
+The block's power is the sum of sign-off's internal, switching and leakage
+power at TT over the whole workload run (``workload_power_mw``), held at
+60 mW at most. The kit's SRAM views charge 1.345 pJ on each clock edge
+whether or not the macro is enabled, about 3.0 mW a macro at 1.125 GHz,
+so each SRAM wrapper gates its macro's clock with the access enable. The
+register groups whose load enable is low in most workload cycles have
+gates of their own, and groups that load nearly every cycle stay ungated,
+since a gate that is always open costs its own power and clock delay. The
+gated groups are given in the following table, with their load duty on
+the workload (run 29, ``scripts/workload_duty.sh``).
+
+=========================================== ====== ===== =========================
+Group                                       Flops  Gates Load duty of one gate
+=========================================== ====== ===== =========================
+SRAM macros, one gate a macro               none   20    0.003 to 0.315
+``source_delay`` upper ring, by entry       768    48    0.007
+``temporal_staging`` word entries           512    2     0.079
+``temporal_staging`` low half               120    1     0.158
+``temporal_out_port`` entry                 257    1     0.158
+``l1_output`` entries                       260    4     0.039
+``candidate_buffer`` write registers        265    1     0.315
+``line_buffer`` gather and above            200    2     0.020 and 0.007
+``register_file`` registers                 232    10    at most 0.003
+=========================================== ====== ===== =========================
+
+The registers of ``register_file`` reset synchronously, so each of their
+gates opens on its write or on reset (design review P-4). The source ring
+entries are written from the staged beat one cycle after it is taken,
+since an entry is read two cycles after its stage at the earliest.
+
+With the macro clocks gated the views no longer charge the specification's
+assumed macro power (3 mW per 256x128, 2 mW per 64x256 and 1.5 mW per
+other macro, 46 mW in all), so the static drop is analysed with that power
+added to each macro on top of its view's own (``power.macro_mw`` of the
+locked limits), an upper bound of the specification's basis. Sign-off's
+``power_mw`` is that basis, the block's power plus 46 mW, and not the
+block's power. The static drop is held to 2% of the supply on each rail,
+which at 0.7 V is 14 mV.
 
 The grid has followpins on M1 and M2, M5 straps at 2.7 um pitch, M6 at
 5.4 um, M7 at 10.8 um, and a mesh of M8 and M9 straps at 5.4 um that
 carries power only and takes the supply at the M9 landings. Each SRAM is
 joined by M5 straps at 5.4 um pitch across its M4 supply rails, tied to
-the M6 straps above. The static drop is analysed with the logic and the
-SRAM views at the workload, about 101 mW, fed at one landing of each rail
-about every 50 um, so that each landing carries about 4.4 mA.
+the M6 straps above. The static drop is analysed on the basis above,
+87.2 mW on run 30, fed at one landing of each rail about every 50 um, so
+that each landing carries about 3.8 mA. The grid was sized on release
+1.0's basis of about 101 mW, 4.4 mA a landing.
 
 The followpins are the weakest part of the path. At 0.018 um, M1 and M2
 together have 28 ohm/um, and a clock buffer of 73 uA that sat 4.7 um from

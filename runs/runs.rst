@@ -62,7 +62,12 @@ sign-off. Run 27 is that revision built again with the repair judged on
 the base's extraction, timed by its whole sign-off. Run 28 is ``make
 release`` of a clean clone, the build of release 1.0.1, whose base (first
 row) and revision (second row) equal the final databases of runs 26 and
-27 byte for byte, timed by their whole sign-offs.
+27 byte for byte, timed by their whole sign-offs. Run 29 measured the
+workload's enable duties and run 28's power by part only, and has no row.
+Run 30 is the first build of the clock-gated RTL from synthesis (first row,
+the flow's own figures at global route), through the timing ECO and timed
+by the whole sign-off (second row, DRC from the deck); its revision was not
+built.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -104,4 +109,6 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 27  5f13cbe, 4 lanes      revision    +8.1       0            +3.3      0                  0       14,353
 28  5f13cbe, 4 lanes      routed, ECO +8.4       0            +1.9      0                  0       14,337
 28  5f13cbe, 4 lanes      revision    +8.1       0            +3.3      0                  0       14,353
+30  d9bdf89, 4 lanes      global rt.  +15.1      0            +10.0     0                  -       not read
+30  d9bdf89, 4 lanes      routed, ECO +10.4      0            -9.0      0                  0       14,077
 === ===================== =========== ========== ============ ========= ================== ======= =============

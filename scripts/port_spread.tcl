@@ -274,4 +274,38 @@ foreach name $clock_names {
               $status $name $corner $spread $limit $mean $first $average $last]
 }
 
+#----------------------------------------------------------------------
+# SRAM clock pins
+#----------------------------------------------------------------------
+
+# Reported only: each macro's clock pin, behind its gate and buffer,
+# against the mean of the register clock pins of clk
+set register_sum 0.0
+set register_count 0
+set macros {}
+dict for {name arrival} $sink_arrival {
+    if {[dict get $sink_clock $name] ne "clk"} {
+        continue
+    }
+    set master [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster]
+    if {[$master getType] eq "BLOCK"} {
+        lappend macros $name $arrival
+    } else {
+        set register_sum [expr {$register_sum + $arrival}]
+        incr register_count
+    }
+}
+if {[llength $macros] != 40 || $register_count == 0} {
+    stop "[expr {[llength $macros] / 2}] SRAM clock pins and $register_count register clock pins timed on clk, 20 SRAM pins expected"
+}
+set register_mean [expr {$register_sum / $register_count}]
+set worst 0.0
+foreach {name arrival} $macros {
+    set offset [expr {$arrival - $register_mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    puts [format "SRAM CLOCK %-56s %8.1f ps %+8.1f ps" $name $arrival $offset]
+}
+puts [format "SRAM CLOCKS corner=%s register mean %.1f ps over %d pins, worst SRAM offset %.1f ps" \
+          $corner $register_mean $register_count $worst]
+
 exit [expr {$failures ? 1 : 0}]
