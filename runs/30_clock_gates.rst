@@ -20,7 +20,8 @@ review P-1 to P-4). It is a staged run, not a release build: ``make place``,
 side by side, all on twelve threads in a clone holding the RTL and flow of
 commit ``d9bdf89``, the sign-off configuration of commit ``08810e3`` and
 the port-spread script of the commit that adds this record. The I/O
-revision was not built.
+revision was then built on its final database by the same ``make signoff``
+(section 9).
 
 Sign-off failed on two items, hold at FF by 9.0 ps on one scan path and the
 port-register skew of ten scan-chain ends (sections 5 and 6). The block's
@@ -215,9 +216,32 @@ sign-off (+8.58 against +8.43 ps), within the flow's setup margin of
 changed for it. These figures come from own openroad sessions on run 28's
 databases, which are not part of the repository.
 
-9. Not run
-==========
+9. I/O revision
+===============
 
-The I/O revision, ``signoff run --release`` and the hand-off views were not
-run on this base. The ECO and stitching changes of sections 5 and 6 have
-not been built past global placement.
+``make signoff`` built the I/O revision on run 30's final database and ran
+its sign-off (``signoff/geoduck_res_eco.toml``) beside its own scripts. Its
+edits added 134 cells, removed 1 and swapped 2 to another VT in place, with
+the clock tree held (2,690 cells)::
+
+   REVISION cells: 134 added, 1 removed, 0 resized, 2 VT swaps in place, 0 moved; fillers 966 removed, 1135 added
+   PORT BUDGET PASS 197 coefficient outputs with at least 470.0 ps (/work/r29/constraints/func_revision.sdc)
+
+Its route ended with 0 markers. Sign-off failed on the clocks check alone,
+with the base's port-register skew (94.99 ps at SS on the same scan-chain
+end), and passed 28 checks: setup +10.3 / +145.4 / +204.1 ps and hold
++21.0 / +11.4 / +4.5 ps at SS, TT and FF, the changed share 0.0015 (at most
+0.03), equivalence and the frozen items, the drop (1.25% and 1.12%) and
+``workload_power_mw`` 41.22 mW. Its worst hold at FF is on another path
+(``u_front/u_base_fifo/u_skid/out_data[49]`` to
+``u_front/u_filter/horizontal[5][1]`` SI), and why the path of section 5
+passes in the revision was not read. The own scripts passed
+(floorplan with 131 ``temporal_out`` pins on the east edge, SLVT 1.5%,
+port spread 28.2 and 14.3 ps, scan shift).
+
+10. Not run
+===========
+
+``signoff run --release`` and the hand-off views were not run on these
+databases. The ECO and stitching changes of sections 5 and 6 have not been
+built past global placement.

@@ -66,8 +66,9 @@ row) and revision (second row) equal the final databases of runs 26 and
 workload's enable duties and run 28's power by part only, and has no row.
 Run 30 is the first build of the clock-gated RTL from synthesis (first row,
 the flow's own figures at global route), through the timing ECO and timed
-by the whole sign-off (second row, DRC from the deck); its revision was not
-built.
+by the whole sign-off (second row, DRC from the deck), and its third row
+is the I/O revision built on that database, timed by the revision's whole
+sign-off.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -111,4 +112,5 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 28  5f13cbe, 4 lanes      revision    +8.1       0            +3.3      0                  0       14,353
 30  d9bdf89, 4 lanes      global rt.  +15.1      0            +10.0     0                  -       not read
 30  d9bdf89, 4 lanes      routed, ECO +10.4      0            -9.0      0                  0       14,077
+30  d9bdf89, 4 lanes      revision    +10.3      0            +4.5      0                  0       14,092
 === ===================== =========== ========== ============ ========= ================== ======= =============
