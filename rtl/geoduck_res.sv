@@ -215,6 +215,7 @@ module geoduck_res #(
         .clk                  (clk),
         .reset                (core_reset),
         .scan_en              (scan_en),
+        .ctrl_enable          (ctrl_enable),
         .temporal_in_tdata    (temporal_in_tdata),
         .temporal_in_tvalid   (temporal_in_tvalid),
         .temporal_in_tready   (temporal_in_tready),

@@ -9,6 +9,7 @@ module residual_back #(
     input  logic          clk,
     input  logic          reset,
     input  logic          scan_en,
+    input  logic          ctrl_enable,
 
     // Temporal in stream
     input  logic [127:0]  temporal_in_tdata,
@@ -68,6 +69,7 @@ module residual_back #(
         .clk                (clk),
         .reset              (reset_q),
         .scan_en            (scan_en),
+        .ctrl_enable        (ctrl_enable),
         .temporal_in_tdata  (temporal_in_tdata),
         .temporal_in_tvalid (temporal_in_tvalid),
         .temporal_in_tready (temporal_in_tready),

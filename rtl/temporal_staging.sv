@@ -7,6 +7,7 @@ module temporal_staging (
     input  logic          clk,
     input  logic          reset,
     input  logic          scan_en,
+    input  logic          ctrl_enable,
 
     // Temporal in stream
     input  logic [127:0]  temporal_in_tdata,
@@ -35,7 +36,9 @@ module temporal_staging (
     logic [127:0] beat_data;
     logic         beat_valid;
 
-    assign temporal_in_tready = port_ready_q & room_q;
+    // No beat is taken while CTRL.ENABLE is 0, as at the source and base
+    // ports
+    assign temporal_in_tready = port_ready_q & room_q & ctrl_enable;
     assign port_accept        = temporal_in_tvalid & temporal_in_tready;
     assign occupancy_next     = occupancy_q + 9'(port_accept) - 9'(head_take);
 
@@ -50,8 +53,8 @@ module temporal_staging (
     end
 
     // Port register. The beats are taken as they come, so the port needs
-    // no skid entry: it is ready from the first cycle after reset, and each
-    // accepted beat is valid a cycle later.
+    // no skid entry: it is ready from the first cycle after reset while
+    // CTRL.ENABLE is 1, and each accepted beat is valid a cycle later.
     logic         beat_valid_q;
     logic [127:0] beat_data_q;
 
@@ -64,7 +67,7 @@ module temporal_staging (
             beat_valid_q <= 1'b0;
         end else begin
             port_ready_q <= 1'b1;
-            beat_valid_q <= temporal_in_tvalid & room_q & port_ready_q;
+            beat_valid_q <= temporal_in_tvalid & temporal_in_tready;
         end
     end
 
