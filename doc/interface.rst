@@ -25,9 +25,9 @@ The engine has two clocks. ``clk`` runs the whole datapath at 1.125 GHz and
 ``reg_clk`` runs the register port at 200 MHz. The two are asynchronous.
 
 The sizing parameter ``LANES`` is the number of full-resolution source
-samples taken per cycle. The engine is built with ``LANES`` = 4, so it
-accepts one 128-bit source beat every two ``clk`` cycles when every stream
-keeps up.
+samples taken per cycle. Only ``LANES`` = 4 is supported. At 8 the back end
+still codes one beat every two cycles. The engine accepts one 128-bit source
+beat every two ``clk`` cycles when every stream keeps up.
 
 Ports
 =====
@@ -145,13 +145,16 @@ not read.
 
 The three input streams are independent, and each must be able to deliver a
 tile's beats without waiting for another stream to complete that tile.
+Each output receiver must take its link's beats without waiting for another
+output link, because the engine can hold any output until the others move on.
 Source beats enter a port buffer of two beats, and the engine takes a beat
 from it only when all of the following hold. A beat of another stream has
 arrived or left when it was accepted on its link in an earlier cycle.
 
 * The base block under the beat has arrived.
-* The temporal beats of every core block that the beat completes have
-  arrived.
+* For a beat that completes block (I, J) with I and J at least 1, the two
+  temporal beats of core block (I - 1, J - 1) have arrived, where that block
+  is coded.
 * The engine has room downstream for everything that the beat produces.
 * For the first beat of tile n, tile n - 2 has left on the L-2 and temporal
   out links.
@@ -186,7 +189,8 @@ writes therefore take effect from the next plane. A write that lands in the
 same cycle as that first beat is latched for the next plane, so the order of
 such a pair is free at the ports.
 
-The first tile after reset starts a plane whether or not it is marked. A
+The first tile after reset starts a plane whether or not it is marked. An
+unmarked first tile starts a Y plane (``LUMA_SIZE``) and sets no status bit. A
 marked tile that arrives before the current plane's last tile starts a new
 plane and sets ``STATUS.ORDER_ERROR``. An unmarked tile after a plane's last
 tile starts a new plane of the same kind, latches the registers again and
@@ -200,8 +204,10 @@ in which its last source beat is accepted to the first cycle in which
 ``l2_valid`` is high with the tile's first L-2 beat. With ``l2_ready`` high
 over that interval it is at most 34 cycles. Base or temporal beats that
 arrive late hold the last source beat at the port (section 3.3), so they
-delay the start of the interval and never lengthen it. ``l2_refresh`` is
-valid with every L-2 beat and constant over the tile.
+delay the start of the interval and never lengthen it. A tile of a plane's
+last tile row can start on the L-2 link before its last source beat is
+accepted, since the samples beyond the picture are not used. ``l2_refresh``
+is valid with every L-2 beat and constant over the tile.
 
 Arithmetic
 ==========
@@ -326,7 +332,8 @@ and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
 lowers ``reg_ack`` one or more cycles later. A new request may be raised once
 ``reg_ack`` is low. Each access crosses into the clk domain, where it is
 carried out at one ``clk`` edge, so that accesses take effect in the order in
-which they are acknowledged. An access takes about six ``reg_clk`` cycles.
+which they are acknowledged. ``reg_ack`` rises at most six ``reg_clk`` cycles
+after ``reg_req``, with both clocks at their rated periods.
 
 Addresses are byte addresses of 32-bit registers, and bits 1 to 0 of
 ``reg_addr`` are ignored. Reads of unlisted addresses return 0, and writes to
@@ -381,7 +388,9 @@ Register          Bits    Field
 ================= ======= ==================================================================
 
 A width or height field of 0 is taken as 1. Widths above 240 tiles exceed the line buffer and are not supported. The ``STATUS`` bits are set by
-events in the clk domain and cleared by writing 1. When an event and a
+events in the clk domain and cleared by writing 1. A ``STATUS`` bit is set at
+most four ``clk`` cycles after the engine takes the beat that causes it from
+the port buffer (for ``ORDER_ERROR``, the tile's first source beat). When an event and a
 clearing write meet in one cycle, the bit stays set. A read of a counter in
 the cycle of its increment returns the old value, so the order of a read and
 an increment is free at the ports.
@@ -407,7 +416,8 @@ Reset         Minimum low time                         What it clears
 ``reg_rst_n`` 4 ``reg_clk`` cycles                     the reg_clk side of the register port
 ============= ======================================== =============================================
 
-From the fifth ``clk`` cycle after ``rst_n`` falls until up to eight cycles
+Cycle n after a pin change begins at the n-th rising edge of the clock after
+the change. From the fifth ``clk`` cycle after ``rst_n`` falls until up to eight cycles
 after it rises, every input stream holds its ready low and every output holds
 its valid low. A tile that was partly accepted is lost, and the first tile
 after reset starts a plane. The register values return to their reset values.

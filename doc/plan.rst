@@ -25,8 +25,11 @@ first synthesis (``runs/01_first_synthesis.rst``), because 8 lanes gave 124,218
 cells against a planned 50,000 and 4 is the accepted value nearest to it.
 A tile with its halo takes 162 source beats. At 8 lanes one engine would
 accept 8 x 1.125 = 9 Gsample/s and code 1,024 / 1,296 of that, 7.1 Gsample/s,
-of picture. At 4 lanes both figures halve. The frame rate follows from the
-tile counts in the following table, with 162 cycles a tile at 8 lanes.
+of picture. At 4 lanes both figures halve. Only ``LANES`` = 4 is supported,
+because the back end still codes one beat every two cycles, so the figures
+at 8 lanes in this document are those of the planned design and not of a
+supported build. The frame rate follows from the tile counts in the
+following table, with 162 cycles a tile at 8 lanes.
 
 ===================== =============== ============ ===============
 Plane                 Size            Tiles        Cycles a frame
