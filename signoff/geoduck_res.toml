@@ -39,6 +39,14 @@ files     = ["tb/*.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=late_temporal +case=mixed", "+test=held_outputs +case=workload"]
 
+# The acceptance runs against CTRL.ENABLE generate their own streams and
+# read no case folder, so they form a testbench of their own
+[[extra_bench]]
+top       = "enable_tb"
+files     = ["tests/enable/enable_tb.sv", "tb/register_master.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=enable_at_reset", "+test=enable_cleared", "+test=stale_beat"]
+
 #----------------------------------------------------------------------
 # Macros
 #----------------------------------------------------------------------
