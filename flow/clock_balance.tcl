@@ -45,13 +45,17 @@ proc tap_registers {net_name} {
     return $pins
 }
 
-# Mean late and early arrival of every tap with registers
+# Mean late and early arrival of every tap with registers. The gate step
+# removes a tap whose only loads were gates that it moved elsewhere.
 proc tap_means {} {
-    global clock_taps
+    global clock_taps balance_block
     estimate_parasitics -placement
     set means {}
     foreach tap $clock_taps {
         set net_name [lindex $tap 0]
+        if {[$balance_block findNet $net_name] eq "NULL"} {
+            continue
+        }
         set late  0.0
         set early 0.0
         set count 0
@@ -203,6 +207,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # Report
 foreach tap $clock_taps {
     set net_name [lindex $tap 0]
+    if {[$balance_block findNet $net_name] eq "NULL"} {
+        puts [format "BALANCE %-18s removed" $net_name]
+        continue
+    }
     if {![dict exists $means $net_name]} {
         puts [format "BALANCE %-18s no registers" $net_name]
         continue
