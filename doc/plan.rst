@@ -487,6 +487,11 @@ on the workload, while the workload enables them on 0.3% to 31.5% of the
 cycles (run 29). The synthesized netlist of that commit fills 50.5% of the
 fixed core (run 30), within the floorplan step's 2 points of 52%, because
 the gated groups lose their load multiplexers.
+The freeze moved a fourth time, to commit ``9bcf22b``, whose temporal in
+port takes no beat while ``CTRL.ENABLE`` is 0. Its reason is the interface
+specification's rule that no input is accepted while ``ENABLE`` is 0
+(section Flow control), which the source and base ports kept and the
+temporal in port did not.
 
 The zones
 run west to east in data-flow order, as given in the following table, with
