@@ -544,6 +544,21 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(GEODUCK_ECO_HOLD_MARGIN) \
     -max_buffer_percent 1 -verbose
 
+# The setup repair runs with the incremental global route stopped, and
+# only swaps VT and sizes cells up, which keep every net's pins and its
+# route. On run 31's base a setup repair beside the incremental route
+# undid its own moves, left it with a pin off its net's segments, and the
+# session stopped with GRT-0703. The edits so far are routed here.
+global_route -end_incremental
+est::set_parasitics_src placement
+set sequence {}
+foreach move [split $::env(GEODUCK_ECO_SETUP_SEQUENCE) ,] {
+    if {$move in {vt_swap sizeup}} {
+        lappend sequence $move
+    }
+}
+set sequence [join $sequence ,]
+
 # Setup in rounds, each judged on the base's extraction read again, until
 # the worst slack at SS reaches the margin, a round changes no cell, or
 # four rounds have run
@@ -554,7 +569,7 @@ for {set round 1} {1} {incr round} {
         set round_master([$inst getName]) [[$inst getMaster] getName]
     }
     repair_timing -setup -setup_margin $margin \
-        -sequence $::env(GEODUCK_ECO_SETUP_SEQUENCE) -verbose
+        -sequence $sequence -verbose
     set edits    [master_changes]
     lassign [read_base_extraction] rewired estimated
     set worst [worst_setup slow]
@@ -565,6 +580,11 @@ for {set round 1} {1} {incr round} {
     }
 }
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# The incremental global route starts again, so that legalization's moves
+# are routed
+global_route -start_incremental
+est::set_parasitics_src placement
 
 # --------------------------------------------------------------------------
 # Legalize only what changed
