@@ -68,7 +68,8 @@ Run 30 is the first build of the clock-gated RTL from synthesis (first row,
 the flow's own figures at global route), through the timing ECO and timed
 by the whole sign-off (second row, DRC from the deck), and its third row
 is the I/O revision built on that database, timed by the revision's whole
-sign-off.
+sign-off. Run 31 is the same build of commit ``9bcf22b``, whose temporal in
+port keeps ``CTRL.ENABLE``, with the rows of run 30.
 
 === ===================== =========== ========== ============ ========= ================== ======= =============
 Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow           DRC     Cell area um2
@@ -113,4 +114,7 @@ Run RTL                   Stage       WNS (ps)   TNS (ps)     Hold (ps) Overflow
 30  d9bdf89, 4 lanes      global rt.  +15.1      0            +10.0     0                  -       not read
 30  d9bdf89, 4 lanes      routed, ECO +10.4      0            -9.0      0                  0       14,077
 30  d9bdf89, 4 lanes      revision    +10.3      0            +4.5      0                  0       14,092
+31  9bcf22b, 4 lanes      global rt.  +15.1      0            +10.0     0                  -       not read
+31  9bcf22b, 4 lanes      routed, ECO +10.5      0            +4.1      0                  0       13,945
+31  9bcf22b, 4 lanes      revision    +10.3      0            +5.4      0                  0       13,960
 === ===================== =========== ========== ============ ========= ================== ======= =============
