@@ -332,8 +332,9 @@ and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
 lowers ``reg_ack`` one or more cycles later. A new request may be raised once
 ``reg_ack`` is low. Each access crosses into the clk domain, where it is
 carried out at one ``clk`` edge, so that accesses take effect in the order in
-which they are acknowledged. ``reg_ack`` rises at most six ``reg_clk`` cycles
-after ``reg_req``, with both clocks at their rated periods.
+which they are acknowledged. Outside the cases of section Resets, ``reg_ack``
+rises at most six ``reg_clk`` cycles after ``reg_req``, with both clocks at
+their rated periods.
 
 Addresses are byte addresses of 32-bit registers, and bits 1 to 0 of
 ``reg_addr`` are ignored. Reads of unlisted addresses return 0, and writes to
@@ -423,9 +424,10 @@ its valid low. A tile that was partly accepted is lost, and the first tile
 after reset starts a plane. The register values return to their reset values.
 An access that is in progress on the register port when ``rst_n`` falls is
 acknowledged exactly once. If ``reg_ack`` rises after ``rst_n`` has risen,
-the access was carried out after the reset. If it rises earlier, the access
-was carried out before the reset, which may have undone it, and a read
-returns the value from before the reset.
+the access was carried out after the reset. It then rises at most six
+``reg_clk`` cycles after the later of ``reg_req`` and the rise of ``rst_n``.
+If it rises earlier, the access was carried out before the reset, which may
+have undone it, and a read returns the value from before the reset.
 
 The engine keeps no position in the streams over ``rst_n``, and only the
 source stream marks a plane start, so ``rst_n`` applied alone must go with a
