@@ -458,9 +458,11 @@ raise ``reg_ack`` in the first three cycles after the fall. The clk-domain
 registers keep their values. A request raised in the first cycle after
 ``reg_rst_n`` rises is acknowledged within eight ``reg_clk`` cycles.
 
-When both resets are applied together, the ``reg_rst_n`` rule holds for an
-access in progress: it is abandoned, and the clk-domain reset undoes it if
-it was carried out.
+When both resets are low together and ``rst_n`` rises no earlier than the
+fourth ``reg_clk`` cycle after ``reg_rst_n`` falls, the ``reg_rst_n`` rule
+holds for an access in progress: it is abandoned, and the clk-domain reset
+undoes it if it was carried out. If ``rst_n`` rises earlier, the abandoned
+access may instead be carried out after ``rst_n`` rises.
 
 Either reset can be applied alone at any time, or both together.
 
