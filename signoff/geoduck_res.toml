@@ -47,6 +47,14 @@ files     = ["tests/enable/enable_tb.sv", "tb/register_master.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=enable_at_reset", "+test=enable_cleared", "+test=stale_beat"]
 
+# The base stream offered in trickles, each beat after a wait of 0 to 11
+# cycles, checked beat by beat against the case vectors
+[[extra_bench]]
+top       = "trickle_tb"
+files     = ["tests/trickle/trickle_tb.sv", "tb/register_master.sv", "tb/stream_source.sv", "tb/stream_sink.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=reset"]
+
 #----------------------------------------------------------------------
 # Macros
 #----------------------------------------------------------------------
